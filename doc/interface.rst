@@ -103,7 +103,7 @@ core-domain outputs change just after it. The ring ports belong to ``ring_clk``.
    * - ``test_mode``
      - in
      - 1
-     - scan test; forces every clamp open and every clock gate's test enable path
+     - scan test; opens every clamp and takes the resets straight from their pins, bypassing the reset synchronizers
    * - ``scan_en``
      - in
      - 1
@@ -623,7 +623,13 @@ interval, and the queue depth and configuration sampled in that cycle are used.
 
 After ``rst_n`` is released the partition writes zero to all 128 words of its
 12 macros in 128 cycles and then raises ``part_ready``. Its first interval is
-the first ``interval_start`` after that.
+the first ``interval_start`` after that. That interval already streams rates,
+computed from the cleared counts (so every rate equals the rate floor).
+
+A weight write that reaches the partition during an idle window is applied in
+that window when a cycle of the window is left after it is queued. A disabled
+link is counted and allocated like any other; only the valid bits of its cells
+tell it apart.
 
 Memory words
 ~~~~~~~~~~~~

@@ -1,0 +1,835 @@
+Beechwood-ERU specification
+===========================
+
+Beechwood-ERU is the explicit-rate congestion feedback unit of a scheduled
+fabric element. It watches the 32 links of the element, and in every interval
+of 1,024 ``clk`` cycles it measures how many bytes each link sent to each of
+its 128 destinations. From these counts it works out a weighted max-min fair
+rate for every flow (one link and one destination) and sends the 4,096 rates
+out as 48-byte control cells on a 128-bit valid/ready stream. The chip carries
+two such units. We build it in the ASAP7 PDK at 830 MHz (``clk`` period
+1.2047 ns, which is one 106.25 Gb/s lane over 128 bits).
+
+Nearly all of the work is done in eight identical rate partitions, each serving
+four links. They sit on a switched supply (``VDD_RE``), which the system turns
+off when the fabric falls back to static credits. The unit's own logic
+(configuration, register ring, rate bus, cell builder and power sequencer) is
+always on (``VDD_AON``).
+
+.. list-table:: Levels and planned sizes
+   :header-rows: 1
+   :widths: 22 30 16 16 16
+
+   * - level
+     - module and instances
+     - cells
+     - macros
+     - copies
+   * - unit (top level)
+     - ``eru``
+     - 17,000
+     - none
+     - 1
+   * - partition (hardened)
+     - ``rate_partition``, ``u_partition_0`` to ``u_partition_7``
+     - 28,000
+     - 12 ``fakeregfile_128x64``
+     - 8
+   * - whole unit
+     -
+     - 241,000
+     - 96
+     -
+
+The design is built at full size from the first synthesis on. Every run has
+all eight partitions and all 96 macros.
+
+The interface specification fixes what is seen at the ports and registers
+(bit layouts, the rate arithmetic, the register map, the ring frames and the
+collision rules). Here we describe how the design produces it and how large it
+is.
+
+Data flow
+---------
+
+Partition *p* serves links ``4p`` to ``4p+3``. Partitions 0 to 3 form the
+north row (links 0 to 15, west to east) and partitions 4 to 7 the south row
+(links 16 to 31). Inside a partition each link has a slice, and the four
+slices run in lockstep under one sequencer.
+
+Links and arrival meters
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A link delivers descriptors (valid, 7-bit destination, 9-bit length) and a
+16-bit queue depth. The slice registers them at the partition pin. A link may
+send at most one descriptor every four cycles, and the input stage drops one
+that comes sooner after the last accepted descriptor. Each drop leaves the
+partition as a registered pulse on ``drop_pulse``, and the always-on register
+file in the unit counts it, so the counts survive a power-down.
+
+Each slice has two arrival meters (meter A and meter B), both
+``fakeregfile_128x64`` macros indexed by destination. One bank counts the
+current interval while the allocator reads the other, and they swap at the
+partition's interval start. Counting is a read-modify-write (read the word,
+add the length, write it back) with a latency of at most four cycles. The
+four-cycle rule therefore keeps two descriptors of one link from ever
+overlapping on one word. A descriptor that is in flight at the swap finishes
+in the bank that it read, and the allocator does not touch that bank before
+cycle 8.
+
+At most 256 descriptors of 511 bytes fit in an interval, so a link carries at
+most 130,816 bytes per interval and a count needs 17 bits.
+
+Demand memory and capacity
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A third macro per slice holds one word per destination: the smoothed demand
+(24 bits with 7 fraction bits), the weight (stored as weight minus one, so a
+cleared word means weight 1), the last rate, the previous rate and the
+limited flag. Writes use the macro's bit mask, so the allocator, the rate
+pass and the weight writes each update only their fields.
+
+The capacity of a link is its configured rate less a queue-depth term
+(the queue depth shifted right by a configured amount), floored at a
+configured minimum. It is computed once per interval from the queue depth
+sampled in the first cycle of the interval. A growing queue therefore lowers
+the rates that the unit hands out until the queue drains.
+
+Allocator
+~~~~~~~~~
+
+The allocator finds the fair share *F*, the largest value for which the sum of
+every flow's grant fits the capacity. A flow's grant is the smaller of its
+search demand and ``w × F``. Rates and *F* are 16-bit values in units of
+2 bytes per interval, so a weight-1 flow can take a whole link (up to
+131,070 bytes per interval).
+
+Each flow enters the search in one of two ways:
+
+* A flow whose count reached 7/8 of the smaller of its last two rates is
+  limited by the rate it was given. It enters with unbounded demand and takes
+  ``w × F``, which lets it grow as fast as the share allows.
+* Any other flow enters with 5/4 of its smoothed demand. The margin keeps a
+  flow that sends steadily below its share from crossing the 7/8 threshold,
+  which it would otherwise do every other interval.
+
+We compare with the smaller of the last two rates because a count collects
+over an interval in which the older rate was still in force for part of the
+time. Every term of the sum is clipped at 65,536 units. With 128 flows the
+24-bit running total then stays below 2^23 and cannot wrap, whatever the
+weights.
+
+The search is K-ary. A pass streams the 128 flows of every slice, one per
+cycle, and adds each flow's grant for K candidate shares at once. At the end
+of the pass the largest candidate whose total fits the capacity becomes the
+new lower bound, and the K candidates of the next pass split the remaining
+range into K + 1 parts. Six passes resolve all 16 bits (see `Number of
+candidates`_). The first pass also reads and clears the meter words and
+updates the smoothed demand.
+
+Because the sum only grows with *F*, the search returns the largest fitting
+share for any K from 6 to 16. K changes the area and the number of adders,
+not the rates.
+
+Example
+^^^^^^^
+
+Take a link with a capacity of 100,000 bytes per interval (C = 50,000 units)
+and two weight-1 flows. Flow A sends a steady 10,000 bytes per interval and
+flow B is backlogged and limited. A's search demand is 5/4 of 5,000 units, or
+6,250 units, so the sum is 6,250 + F once F passes 6,250. With K = 8 the first
+pass tests 7,281, 14,563, 21,845, 29,127, 36,408, 43,690, 50,972 and 58,254.
+The sum at 43,690 is 49,940, which fits, and the sum at 50,972 does not, so
+the next pass searches from 43,690 in a range of 7,282. After six passes
+F = 43,750. A gets 6,250 units (12,500 bytes) and B gets 43,750 units
+(87,500 bytes), which together fill the capacity.
+
+In the next interval A again counts 10,000 bytes. That is 80% of its
+12,500-byte rate, below 7/8, so A stays on its smoothed demand. Without the
+5/4 margin A would have been given just its 10,000 bytes, would have been
+marked limited, and would then have taken half the link in the interval after.
+
+Rate pass
+~~~~~~~~~
+
+After the last search pass a 128-cycle rate pass computes every flow's rate
+as its grant at the final share, raised to a configured rate floor. The floor
+lets an idle flow start sending, and the queue-depth term in the capacity
+absorbs what the floors add up to. The rate pass writes each rate back as the
+last rate (the old one becomes the previous rate) and streams it to the pins.
+The four slices give four rates per cycle, one per link for the same
+destination, on ``rate_valid``, ``rate_dest`` and ``rate_value``. The
+partition also returns the four link enables that it sampled at its interval
+start on ``rate_enable``.
+
+Rate bus and cell builder
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The rate pass sits at the same offset in every partition's interval, and the
+partitions start their intervals 128 cycles apart, so their 128-cycle rate
+streams follow each other without a gap. The rate bus runs along the spine
+towards the cell builder at the east end. It has one register stage per
+column, and each stage merges the bus from the west with the north and south
+partition of its column. Only one partition streams at a time, so a stage
+sees at most one valid beat.
+
+A stream that enters in the west column passes four bus registers, and one
+that enters in the east column passes one. To keep every stream the same
+distance from the builder, a column's entry passes one extra register for each
+column that lies west of it (none in the west column, three in the east
+column). Every stream is then four registers from the builder, and the eight
+streams arrive back to back. The bus carries the destination group with the
+rates, and the builder frames cells from it rather than from a local count.
+
+The cell builder collects four beats (16 rates, four destinations by four
+links) into one 48-byte cell. The header carries the partition number, the
+destination group, the interval number and a valid bit per link. The valid
+bits come from ``rate_enable``. The interval number is captured for each
+partition at that partition's interval start, because most partitions'
+cells leave after the unit's interval number has moved on. A CRC-32 (IEEE 802.3) closes the cell, which leaves as three
+128-bit beats in every four cycles. An output FIFO of four cells takes only
+complete cells, and a cell that finds no room is dropped whole and counted.
+
+Register ring and configuration
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Software reaches the unit over an 8-bit register ring on a separate clock
+(``ring_clk``, 10 ns, asynchronous to ``clk``). The ring node at the west end
+of the spine decodes frames in the ring domain and makes each register access
+in the core domain through a request/acknowledge toggle handshake with held
+data. Each reset is synchronized into the other domain and clears that side's
+handshake state as well. After either reset the receiving side takes the
+synchronized request as already seen, so no access is repeated or made from
+cleared data, and the ring answers busy while the core side is in reset.
+
+The link configuration (link rate, queue shift, minimum capacity, EWMA shift,
+rate floor and enable) is written into shadow registers and copied into a
+column bank by a single commit write per link. A partition samples its bank
+at its interval start, so it always sees a whole set. There is one bank per
+column, placed beside the partitions that it drives as static wires. The banks
+are always on and keep their contents through a power cycle, except the
+enables, which are cleared at power-down because the weights are lost with
+``VDD_RE``.
+
+Weight writes travel on a registered bus along the spine to the partition,
+which queues up to eight of them and applies them one per cycle in its idle
+window. A weight that changed between two passes would break the search, so
+the queue is applied nowhere else. The unit holds eight credits per
+partition, takes one for each write that it sends, and refuses a write when
+none is left or when the partitions are not running. The partition returns a credit pulse on ``weight_credit`` for
+each write that it applies.
+
+Power sequencer and clamps
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every partition output passes a clamp in the unit, an ordinary AND gate that
+holds the output at 0 while the clamp is closed. The clamps are in two groups.
+The ``part_ready`` clamps open as soon as the partitions have been held in
+reset with ``power_good`` high, since their outputs are then at reset values.
+The data clamps open only when all eight partitions have cleared their
+memories, and then at a four-cycle group boundary. ``test_mode`` forces every clamp open.
+
+For power-down the system raises ``power_down_req``. The sequencer closes the
+data clamps on a four-cycle group boundary, so that no cell is built from
+clamped zeros, puts the partitions in reset, clears the link enables, and
+raises ``power_down_ack``. The system may then switch ``VDD_RE`` off. For
+power-up it restores ``VDD_RE``, raises ``power_good`` and only then lowers
+``power_down_req``. The sequencer acts on the levels of the two signals, not
+on their edges, so a core reset in any state leads to the same power-up. It
+holds the partition resets for 32 cycles, releases them, and each partition
+writes zero to all 128 words of its 12 macros (128 cycles) before it raises
+``part_ready``. The states and their exits are listed in the interface
+specification (section Power sequence).
+
+While a partition is held in reset the unit reloads its eight credits, and a
+weight write that is still on its way to the partition is discarded. Without this a power cycle would lose
+credits and leave later writes refused for ever.
+
+Levels, modes, clocks and resets
+--------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 26 54
+
+   * - item
+     - name
+     - notes
+   * - unit
+     - ``eru``
+     - always-on logic, eight partition instances
+   * - partition
+     - ``rate_partition``
+     - hardened once, placed as ``u_partition_0`` to ``u_partition_7``
+   * - core clock
+     - ``clk``
+     - 1.2047 ns in ``func`` and ``capture``, 10 ns in ``shift``
+   * - ring clock
+     - ``ring_clk``
+     - 10 ns in every mode, asynchronous to ``clk``, unit only
+   * - core reset
+     - ``rst_n``
+     - active low at the pin, synchronized in ``clk``
+   * - ring reset
+     - ``ring_rst_n``
+     - active low at the pin, synchronized in ``ring_clk``, unit only
+   * - modes
+     - ``func``, ``func_re_off``, ``shift``, ``capture``
+     - ``func_re_off`` (partitions off, clamps closed) exists only at the unit
+
+Every flip-flop that is reset uses a synchronous reset, because the ASAP7
+scan flip-flop (SDFH) has no asynchronous reset. Each reset pin passes a two-stage
+synchronizer in its domain, and in ``test_mode`` the synchronizer is
+bypassed so that capture can control the reset. The partition's ``rst_n`` is
+driven by a register of the power sequencer in the ``clk`` domain.
+
+Every clock gate's enable is forced on while its domain's reset is asserted.
+A synchronous reset needs clock edges, and a gate that stays closed through
+reset would leave its registers unknown into the memory clear.
+
+What each reset does alone, and its minimum length, is given in the interface
+specification (section Resets). Both lengths are counted in ``ring_clk``
+cycles, the slower clock, and cover the synchronizer of the reset's domain and
+the one that carries it into the other domain.
+
+Schedule
+--------
+
+Unit interval
+~~~~~~~~~~~~~
+
+A free-running 10-bit counter in the unit counts ``clk`` cycles and a 16-bit
+interval number counts its wraps. Partition *p* starts its interval when the
+counter reads ``128p``, which the unit signals with an ``interval_start``
+pulse. The partitions are therefore staggered by 128 cycles, and their rate
+streams follow each other in order, partition 7 being followed by partition 0
+of the next interval. The cells of partition *p* begin about 840 cycles after
+its interval start.
+
+Partition schedule
+~~~~~~~~~~~~~~~~~~
+
+Cycle numbers are those of the partition, counted from its interval start as
+in the interface specification (section Partition schedule).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - cycles
+     - work
+   * - 0 to 7
+     - bank swap, in-flight meter writes drain, configuration and queue depth sampled, capacity computed
+   * - 8 to 817
+     - six search passes of 135 cycles, pass *k* reading flows 0 to 127 in cycles ``8 + 135k`` to ``135 + 135k``
+   * - 832 to 959
+     - rate pass reads
+   * - 836 to 963
+     - rates at the pins and last-rate writes, L = 4 cycles after each read
+   * - 964 to 1023, 0 to 7
+     - idle window, in which queued weight writes are applied and the allocator clocks are gated
+
+The idle window starts only after the last last-rate write. A weight write
+then cannot share a cycle or a word with the rate pass, and the gated clocks
+cannot cut off the last destination group. The window is 68 cycles long, which
+leaves ample room for a full queue of eight writes.
+
+Pass pipeline
+~~~~~~~~~~~~~
+
+The path from a macro read through ``w × F``, the minimum and the 24-bit add
+does not fit one cycle, so a pass is pipelined.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - stage
+     - work
+   * - 0
+     - macro read
+   * - 1
+     - read data registered
+   * - 2
+     - ``w × F_k`` for every candidate, registered
+   * - 3
+     - minimum with the search demand and the clip, registered
+   * - 4
+     - running-total add, one 24-bit add per candidate per cycle
+   * - 5 to 7
+     - after the last flow: pass-end selection and the next pass's candidates
+
+The first read of a pass follows the last read of the one before by 8 cycles,
+which gives the 135-cycle pass (128 reads and 7 cycles of turnaround). The
+rate pass uses the same front end, and its rate is registered at the pin in
+stage 4, which is where L = 4 comes from.
+
+Number of candidates
+~~~~~~~~~~~~~~~~~~~~
+
+Each pass cuts the range into K + 1 parts, so six passes resolve the whole
+range of 65,536 values when ``(K + 1)^6 >= 65,536``. This holds for every K
+from 6 (``7^6 = 117,649``) and fails at 5 (``6^6 = 46,656``). The six passes
+take 810 cycles whatever K is.
+
+K is 8. It may be set from 6 to 16 after the first synthesis, to the value that
+comes nearest 28,000 cells per partition. The candidate arithmetic (K
+multipliers, minimums and 24-bit adders in each of four slices) grows with K,
+which makes K the main lever on the partition's size.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The die is a 2:1 rectangle. The two rows of four partitions lie north and
+south of a spine that holds the unit's own logic, and the north row is
+mirrored (MX) so that every partition has its link edge outward and its spine
+edge inward. Channels between partitions are at most 10 µm (c), and a margin
+of about 5 µm (e) along the die edges holds the port buffers.
+
+A partition's core is sized for 53% utilization, counted as standard cells
+plus macros over core area on the final layout. The twelve macros are
+8.36 × 33.6 µm and stand in four columns of three, 100.8 µm tall. The least
+partition height H is the columns plus a band of at least 8 µm for the logic
+along the spine edge. With a partition of W × H, the 2:1 outline gives
+
+.. code-block:: text
+
+   die width   4W + 3c + 2e
+   die height  2H + S + 2e
+   2:1         4W + 3c + 2e = 2 (2H + S + 2e)
+   spine       S = 2 (W - H) + 1.5c - e
+
+The spine must be 15 to 30 µm wide to hold the unit's logic. H is therefore
+set from the outline and not from the columns alone. We take the least H that
+fits the columns and the band, and W - H then sets the spine.
+
+The estimate below takes the planned 28,000 cells at 0.12 µm² per cell.
+
+.. list-table:: Outline from the planned cell count
+   :header-rows: 1
+   :widths: 40 60
+
+   * - quantity
+     - value
+   * - standard cells
+     - 28,000 × 0.12 µm² = 3,360 µm²
+   * - macros
+     - 12 × 8.36 × 33.6 µm² = 3,371 µm²
+   * - partition core at 53%
+     - 6,731 / 0.53 = 12,700 µm²
+   * - H
+     - 109 µm (100.8 µm of columns and an 8.2 µm band)
+   * - W
+     - 12,700 / 109 = 116.5 µm
+   * - S (c = 10 µm, e = 5 µm)
+     - 2 × 7.5 + 15 - 5 = 25 µm
+   * - die
+     - 506 × 253 µm
+
+Each 0.01 µm² per cell moves S by about 9.7 µm at this H. The spine stays
+within 15 to 30 µm for 0.110 to 0.125 µm² per cell. Above that range H is
+raised. Below it the least H leaves a spine under 15 µm, which would have to be
+settled in the floorplan. The cell area that counts is the one on the final
+layout, including the buffers that placement and clock tree synthesis add. The
+first synthesis's figures replace this estimate, and its record in the run
+records (runs/) gives the outline that the floorplan scripts use.
+
+Inside a partition
+~~~~~~~~~~~~~~~~~~
+
+We describe the partition as drawn for the south row, with its link edge to
+the south and its spine edge to the north. The macro columns stand flush with
+the south edge. Each column (meter A, meter B and demand) belongs to one link
+slice and turns its pin edge (M4, all 210 signal pins on one side) towards that
+slice's logic.
+
+.. list-table:: Macro columns from west to east
+   :header-rows: 1
+   :widths: 16 16 68
+
+   * - column
+     - orientation
+     - pin edge faces
+   * - 0
+     - FN
+     - east, towards the logic of slices 0 and 1
+   * - 1
+     - N
+     - west, towards the logic of slices 0 and 1
+   * - 2
+     - FN
+     - east, towards the logic of slices 2 and 3 (back to back with column 1)
+   * - 3
+     - N
+     - west, towards the logic of slices 2 and 3
+
+The two outer columns have their backs to the channels. A band of rows above
+the columns, along the spine edge, holds the rate output registers, the
+sequencer and the configuration inputs, and joins the two logic regions.
+Every macro pin edge has a keep-out of about 2 µm and room for hold buffers.
+In the estimated outline each logic region is about 37.5 µm wide and 100.8 µm
+tall, and with the band the standard cells fill their area to about 40%.
+
+Unit logic in the spine
+~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 28 42
+
+   * - logic
+     - place
+     - reason
+   * - ring node, register file, power sequencer
+     - west end
+     - near the ring, power control and test ports
+   * - interval timer
+     - centre
+     - central to the eight ``interval_start`` pins
+   * - configuration banks
+     - one per column
+     - short static wires to the two partitions of the column
+   * - clamps
+     - beside each partition's spine edge
+     - registered partition outputs enter the clamp directly
+   * - rate bus
+     - along the spine
+     - one register stage per column, flowing east
+   * - cell builder, output FIFO
+     - east end
+     - near the control-cell ports
+   * - port buffers
+     - die edges
+     - one buffer at every switching port
+
+The rate bus crosses about 500 µm of spine and the weight bus nearly as far.
+Both get further register stages where placed timing needs them.
+
+Pins and routing layers
+~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - unit interface
+     - side
+   * - ``clk``, ``rst_n``
+     - southwest corner (west edge, south end)
+   * - links
+     - links 0 to 15 north and 16 to 31 south, each beside its partition slice
+   * - control cells
+     - east
+   * - ring, power control, test
+     - west
+
+A partition has its four links on its outer edge (132 pins) and all other
+pins on its spine edge (341 pins, with ``clk`` and ``rst_n`` at the middle).
+Every partition output leaves a flip-flop and every input enters one, so
+boundary paths are short and the clamps sit on registered signals. Partitions
+route up to M6 and the unit up to M7.
+
+Clock
+-----
+
+``clk`` comes from the link receivers' PLL and enters at the southwest
+corner. A trunk runs north along the west margin into the spine and east to
+the spine centre. From there an H-tree in the spine reaches the eight
+partition clock pins, each at the middle of its partition's spine edge, with
+equal wire length. In the estimated outline the branch points of the tree lie
+on the channel centres at 126.5 µm and 379.5 µm from the west edge, and each
+partition pin is about 200 µm of wire from the spine centre.
+
+The unit's own registers hang on taps of the same tree, delayed to match the
+partitions' internal latency, so that the whole unit sees one clock. The
+macros' clock pins are on their partition's register tree and not on a
+separate tree. The ring clock has a small separate tree at the west end.
+
+.. list-table:: Insertion delay at the slow corner
+   :header-rows: 1
+   :widths: 50 50
+
+   * - segment
+     - budget
+   * - unit port to partition clock pins
+     - 320 to 370 ps
+   * - partition clock pin to its sinks
+     - 170 to 210 ps
+   * - total insertion, every register and macro
+     - at most 595 ps
+   * - skew over all registers of the unit, measured flat
+     - at most 100 ps
+
+The two segments add up to 490 to 580 ps, which leaves 15 ps to the insertion
+limit and a spread of 90 ps inside the skew limit. The unit's taps aim at the
+same 490 to 580 ps. The limit of 595 ps matches the link receivers, which are
+clocked from the same source.
+
+Power
+-----
+
+The UPF has two domains at 0.7 V nominal with a shared VSS:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - domain
+     - supply
+     - contents
+   * - PD_RE
+     - VDD_RE
+     - the eight partitions
+   * - PD_AON
+     - VDD_AON
+     - the unit's logic, with the clamps listed as isolation cells
+
+Bumps lie on a 50 µm grid aligned to the centre line of the spine. VSS takes
+alternate sites, and the other sites carry VDD_RE over the partitions and
+VDD_AON along the spine. Each partition has a grid of M1 and M2 rails
+and M5, M6 and M7 straps, with its supply pins on M7. The M5 straps cross the
+macros to reach their M4 supply pins. The unit has a VDD_AON grid in the spine
+and the channels, and carries VDD_RE, VDD_AON and VSS on M8 and M9 from the
+bumps down to the partitions' M7 pins.
+
+Peak load is the workload in which every link sends minimum-length (64-byte)
+descriptors at one per four cycles and all partitions sweep, with each macro
+at 1.5 mW. Peak power density is then about 3 W/mm², and the macros alone give
+about 1.3 W/mm² (18 mW per partition over the partition and its share of the
+channels). A VDD_RE bump feeds about 5,000 µm², or some 15 mW at peak.
+
+.. list-table:: Static IR drop
+   :header-rows: 1
+   :widths: 50 50
+
+   * - item
+     - limit
+   * - whole path at 1.25 times peak load
+     - 3%
+   * - whole path at peak load
+     - 2.4%
+   * - within a partition
+     - 0.6%
+   * - unit grid, bumps to partition pins
+     - 1.8%
+
+The drops of the two levels add, so the limit is shared between them. Each
+VDD_RE bump feeds a dense load, so M8 and M9, which carry no signals, are
+built wide and dense. The IR analysis is given one source point per strap
+crossing under each bump. An IR run on the first
+full layout checks the split before the grid is frozen.
+
+Test
+----
+
+Scan is mux-D with SDFH cells, which the project's own scripts swap in and
+stitch after synthesis. Each partition has four chains. The unit has four
+chains on ``clk`` and one on ``ring_clk``, 37 chains in all at the unit pins.
+No chain crosses a clock domain or ends on the first stage of a
+synchronizer. ``scan_en`` drives the clock gates' test enable, and
+``test_mode`` opens the clamps and bypasses the reset synchronizers. Shift
+runs ``clk`` and ``ring_clk`` at 10 ns, and capture runs at the functional
+period.
+
+Timing budgets
+--------------
+
+Every figure is for the slow corner (SS, 0.63 V, 100 °C) unless noted.
+
+Unit ports
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - item
+     - budget
+   * - input delay (links, ``cell_ready``, power control, test)
+     - 480 ps
+   * - output delay (control cells, ``power_down_ack``, ``scan_out``)
+     - 600 ps
+   * - ring ports, against ``ring_clk``
+     - 4.5 ns
+   * - clock uncertainty
+     - 36 ps setup, 8 ps hold
+   * - on-chip variation
+     - 5% derate, early and late, on cells and nets
+   * - macros (typical-only Liberty)
+     - 10% derate
+
+The macros have only a typical view, so every figure on a path through a
+macro is an estimate. Port budgets count from the mean clock arrival at the
+registers, so the insertion delay does not enter them.
+
+Partition ports
+~~~~~~~~~~~~~~~
+
+The partition's budgets follow from the unit's. One cycle is 1,204.7 ps, and
+after the 36 ps setup uncertainty 1,168.7 ps are left for the two sides of a
+boundary path together. The 5% derate then applies to the delays on each side.
+
+The link inputs come straight from the unit ports. The outside world takes the
+unit's 480 ps and the unit adds its port buffer and the wire to the partition
+pin (80 ps), so the partition sees 560 ps of input delay. Its path from the
+pin to the input register then has 608.7 ps, which allows about 580 ps of
+delay before the 5% derate.
+
+Every other partition input and output crosses the boundary register to
+register, with the unit's clamp or wire in between. The partition's side is
+one clock-to-output and a short wire to the pin (or a pin to a flip-flop), so
+it gets the short share. The unit's side carries the clamp and the spine wire,
+so it gets the rest. At the partition pins this gives 700 ps of input or output
+delay, and the partition keeps 468.7 ps, which allows about 446 ps of delay
+before the derate.
+
+.. list-table:: Partition pin budgets
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - pins
+     - delay at the pin
+     - partition side
+     - unit side
+   * - ``link_*`` inputs
+     - 560 ps input
+     - 608.7 ps
+     - 480 + 80 ps
+   * - every other input
+     - 700 ps input
+     - 468.7 ps
+     - 700 ps
+   * - every output
+     - 700 ps output
+     - 468.7 ps
+     - 700 ps
+
+The split takes the two registers as clocked alike. The skew between them is
+held by the flat timing run, not by either budget.
+
+Long paths
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - path
+     - treatment
+   * - macro read into the candidate arithmetic
+     - read data about 240 ps after derate, multiply, minimum and 24-bit add about 930 ps together before wire, so the pass pipeline above registers each step
+   * - rate bus along about 500 µm of spine
+     - one register per column, more if placed timing needs them
+   * - data clamp enable
+     - fans out to 680 AND gates (85 outputs of each partition), registered near each partition if placed timing needs it
+
+SLVT cells must stay under 28% of the cells of each level.
+
+Verification
+------------
+
+A reference model of the rate computation, the cell format and the register
+behaviour comes before the RTL, and both testbenches check against it. Each
+testbench is self-checking and selects its run with ``+test=NAME``.
+
+Unit testbench
+~~~~~~~~~~~~~~
+
+``eru_tb`` drives the unit at its ports and checks every cell against the
+model.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - run
+     - case
+   * - ``workload``
+     - every link sends 64-byte descriptors at one per four cycles to spread destinations (the peak load) and every cell is checked. The run prints ``FIGURE rates_per_interval``, which must be 4,096, and gives the activity for power
+   * - ``reset_core``
+     - ``rst_n`` alone at its minimum length, in mid-traffic and in every cycle of a ring access, then an access in the first cycle after release. One reset falls while the partitions are off, and power-up must then follow from the levels of ``power_down_req`` and ``power_good``
+   * - ``reset_ring``
+     - ``ring_rst_n`` alone in the same way
+   * - ``reset_both``
+     - both resets together at their minimum length from a random start state
+   * - ``power_cycle``
+     - power-down in the middle of a rate group and power-up with ``power_down_req`` held until ``power_good``, checking that the enables are cleared, the credits reloaded and a weight write on its way discarded
+   * - ``four_cycle_rule``
+     - descriptors one to three cycles apart, dropped and counted in ``LINK_DROPS`` over the ring
+   * - ``backpressure``
+     - ``cell_ready`` held low and toggled, with whole cells dropped at a full FIFO and counted in ``CELL_DROPS``
+   * - ``weight_credits``
+     - a burst of weight writes past the eight credits of a partition, checking the refusals, ``WEIGHT_ERRORS`` and the returned credits
+   * - ``commit_at_start``
+     - commits and enable changes around a partition's interval start, with cell headers that carry the enables and interval number captured at that start
+   * - ``ramp``
+     - one busy flow among idle ones reaches the full link within a few intervals while the idle flows hold the floor, and a lone weight-1 flow at 511-byte descriptors gets the whole link
+
+Partition testbench
+~~~~~~~~~~~~~~~~~~~
+
+``rate_partition_tb`` drives one partition at its pins and checks every rate
+against the model.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - run
+     - case
+   * - ``workload``
+     - random traffic on the four links over several intervals
+   * - ``schedule``
+     - rates in cycles 836 to 963 and in no other cycle, the last destination group included, and weight writes queued across the rate pass applied in the idle window
+   * - ``reset``
+     - reset in mid-interval, the memory clear, ``part_ready``, and nothing counted or sent before the first interval after the clear
+   * - ``overflow_clip``
+     - 18 flows of weight 16 and one of weight 1 on a capacity of 130,000 bytes, where the share must be 224
+   * - ``steady_demand``
+     - a flow at 10,000 bytes per interval beside a backlogged one on a capacity of 100,000 bytes, which must stay unlimited
+   * - ``share_rise``
+     - a limited flow whose share rises from 20,000 to 60,000 bytes per interval, which must stay limited
+   * - ``four_cycle_rule``
+     - a ``drop_pulse`` for every descriptor closer than four cycles to the last accepted one
+   * - ``weights``
+     - weights 1 to 16 on one link, with shares in proportion
+
+Model, mutants and coverage
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The model has unit tests, among them the search for every K from 6
+to 16, the clip against the wrapped total, and the lone weight-1 flow. CI runs
+the sign-off groups ``lock``, ``design`` and ``bench`` on every landing, with
+mutants from the first landing whose testbench passes and coverage from RTL
+freeze on. CI also runs the flow through global placement of the partition,
+the early sign-off check on every level, and the floorplan check, which holds
+the placed design to the targets above (utilization, keep-outs, pin sides,
+macro orientation, chains and routing layers).
+
+Checks after layout
+~~~~~~~~~~~~~~~~~~~
+
+The sign-off tool does not measure a few targets. Short project scripts check
+them on the final layout:
+
+* a scan shift simulation through every chain
+* a four-state reset simulation of the netlist (Icarus) in which no control
+  output is unknown after reset
+* a clamp simulation in which no unit output is unknown while every partition
+  output is
+* flat timing of the whole unit from each level's final netlist and
+  parasitics, for the insertion delay, the skew over all registers and the
+  boundary paths
+* utilization, channel width and SLVT share
+
+Each of these fails when it cannot run.
+
+Run records
+~~~~~~~~~~~
+
+Figures from runs (cell counts, areas, slack, IR drop, power) are kept in the
+run records in runs/, each filled in from the run that made it. The figures in
+this document are planning estimates until those records replace them.

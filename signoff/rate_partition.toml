@@ -1,0 +1,46 @@
+# Rate partition: implementation side of the sign-off configuration
+include = "signoff/rate_partition.limits.toml"
+design = "designs/rate_partition.json"
+
+[files]
+synth = "build/rate_partition/1_synth.v"
+odb = "build/rate_partition/final.odb"
+gds = "build/rate_partition/final.gds"
+
+[[macro]]
+name = "fakeregfile_128x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib" }
+model = ["rtl/macro/fakeregfile_128x64.v"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/rate_partition/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rate_partition/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/rate_partition/capture.sdc"]
+
+# partition pin budgets, derived from the unit's in the specification (Timing budgets)
+[[timing.port]]
+name = "link_*"
+input_ns = [0.0, 0.56]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.7]
+output_ns = [0.0, 0.7]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched by the flow after synthesis"
