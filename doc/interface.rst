@@ -117,8 +117,9 @@ core-domain outputs change just after it. The ring ports belong to ``ring_clk``.
      - 37
      - chain outputs, numbered as ``scan_in``
 
-``power_down_req``, ``power_good`` and ``test_mode`` are static or slow
-system signals timed as ordinary ``clk`` inputs. They are registered at the pin.
+``power_down_req`` and ``power_good`` are slow system signals timed as
+ordinary ``clk`` inputs and registered at the pin. ``test_mode`` is static and
+is used unregistered, because it bypasses the reset synchronizers.
 
 Descriptors
 ~~~~~~~~~~~
@@ -197,8 +198,9 @@ back, one cell every four cycles, partition *p + 1* after partition *p*, so
 interval *n* of partition *p* begins about 840 cycles after the interval starts.
 
 A cell is written into an output FIFO of four cells only when it is complete.
-A cell that finds fewer than three free beat entries is dropped whole and
-counted in ``CELL_DROPS``. The FIFO sends whenever ``cell_ready`` is high; a
+A cell is written only if the FIFO holds at most nine beats at the start of
+its write cycle (a beat that leaves in that same cycle does not make room);
+otherwise it is dropped whole and counted in ``CELL_DROPS``. The FIFO sends whenever ``cell_ready`` is high; a
 beat is never dropped once it has been written.
 
 Rate computation
@@ -248,7 +250,8 @@ Steps for every link in every interval:
    ``F_k = lo + floor(k * N / (K + 1))`` for ``k = 1 .. K``, picks the largest
    *j* with ``S(F_j) <= C`` (``j = 0`` and ``F_0 = lo`` when none passes), and
    sets ``lo = F_j`` and ``N = F_(j+1) - F_j`` with ``F_(K+1) = lo + N``. After
-   six passes ``N = 1`` and ``F = lo``. K is 8.
+   six passes ``N = 1`` and ``F = lo``. K is 6. The result does not depend on K,
+   because every pass keeps the largest feasible candidate.
 6. Rate: ``r = max(min(D, 65535, w * F), rate_floor)``, written as the last
    rate, while the old last rate becomes the previous rate.
 
@@ -286,8 +289,9 @@ A node forwards every frame after it has received all five bytes. A frame with
 a non-zero status passes unchanged. A frame with status 0 and a non-zero hop
 count passes with the hop count decremented. A frame with status 0 and hop
 count 0 is executed: its register access is made in the core domain, and the
-frame leaves with the read data in byte 3 (a write returns its own data) and
-the status in byte 4.
+frame leaves with the status in byte 4 and, for a read that was made, the
+read data in byte 3. Every other frame keeps its own byte 3. A write to a
+read-only or read-to-clear register changes nothing and answers done.
 
 .. list-table::
    :header-rows: 1
@@ -458,7 +462,7 @@ Power sequence
    * - ``reset``
      - after the core reset: clamps closed, partitions in reset, ``power_down_ack`` low; goes to ``settle`` when ``power_down_req`` is low and ``power_good`` high, else to ``off`` when ``power_down_req`` is high
    * - ``settle``
-     - partitions held in reset for 32 cycles with ``power_good`` high, then released; the ``part_ready`` clamps open
+     - partitions held in reset for 32 cycles with ``power_good`` high (a drop of ``power_good`` restarts the count), then released; the ``part_ready`` clamps open
    * - ``clearing``
      - each partition clears its memories (128 cycles) and raises ``part_ready``; when all eight are ready the data clamps open at the next group boundary and the state becomes ``running``
    * - ``running``
@@ -466,7 +470,8 @@ Power sequence
    * - ``off``
      - partitions in reset, clamps closed, ``power_down_ack`` high; goes to ``settle`` when ``power_down_req`` is low and ``power_good`` high, which also lowers the acknowledge
 
-The system holds ``power_down_req`` high until ``VDD_RE`` is back and
+A ``power_down_req`` during ``settle`` or ``clearing`` goes straight to
+``off``. The system holds ``power_down_req`` high until ``VDD_RE`` is back and
 ``power_good`` is high. Power-up therefore starts from the level of both
 signals, after a core reset too.
 
@@ -513,7 +518,7 @@ partition is unit link ``4p+j``.
    * - ``rst_n``
      - in
      - 1
-     - synchronous reset, active low, driven by a unit register
+     - synchronous reset, active low, driven by a unit register; registered at the pin, so it acts one edge after the pin falls; at least 4 cycles long
    * - ``link_valid``, ``link_dest``, ``link_length``, ``link_qdepth``
      - in
      - 4, 28, 36, 64
@@ -565,11 +570,11 @@ partition is unit link ``4p+j``.
    * - ``weight_credit``
      - out
      - 1
-     - one-cycle pulse for each applied weight write
+     - one-cycle pulse for each applied weight write, in the cycle after its memory write
    * - ``rate_valid``
      - out
      - 1
-     - rate beat valid, partition cycles 836 to 963
+     - rate beat valid, partition cycles 836 to 963; ``rate_dest``, ``rate_value`` and ``rate_enable`` are 0 between beats
    * - ``rate_dest``
      - out
      - 7
@@ -585,7 +590,7 @@ partition is unit link ``4p+j``.
    * - ``drop_pulse``
      - out
      - 4
-     - one-cycle pulse for each dropped descriptor of link *j*
+     - one-cycle pulse for each dropped descriptor of link *j*, two cycles after the descriptor is sampled
    * - ``part_ready``
      - out
      - 1
@@ -622,8 +627,10 @@ interval, and the queue depth and configuration sampled in that cycle are used.
      - idle window: queued weight writes applied, one per cycle; allocator clocks gated
 
 After ``rst_n`` is released the partition writes zero to all 128 words of its
-12 macros in 128 cycles and then raises ``part_ready``. Its first interval is
-the first ``interval_start`` after that. That interval already streams rates,
+12 macros in 128 cycles and then raises ``part_ready`` (at the 128th edge after
+the first edge that samples ``rst_n`` high). Its first interval is the first
+``interval_start`` sampled while ``part_ready`` is high. A weight write that
+finds the queue full is discarded; the unit's credits keep that from happening. That interval already streams rates,
 computed from the cleared counts (so every rate equals the rate floor).
 
 A weight write that reaches the partition during an idle window is applied in

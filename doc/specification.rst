@@ -137,10 +137,10 @@ Example
 Take a link with a capacity of 100,000 bytes per interval (C = 50,000 units)
 and two weight-1 flows. Flow A sends a steady 10,000 bytes per interval and
 flow B is backlogged and limited. A's search demand is 5/4 of 5,000 units, or
-6,250 units, so the sum is 6,250 + F once F passes 6,250. With K = 8 the first
-pass tests 7,281, 14,563, 21,845, 29,127, 36,408, 43,690, 50,972 and 58,254.
-The sum at 43,690 is 49,940, which fits, and the sum at 50,972 does not, so
-the next pass searches from 43,690 in a range of 7,282. After six passes
+6,250 units, so the sum is 6,250 + F once F passes 6,250. With K = 6 the first
+pass tests 9,362, 18,724, 28,086, 37,449, 46,811 and 56,173. The sum at
+37,449 is 43,699, which fits, and the sum at 46,811 does not, so the next pass
+searches from 37,449 in a range of 9,362. After six passes
 F = 43,750. A gets 6,250 units (12,500 bytes) and B gets 43,750 units
 (87,500 bytes), which together fill the capacity.
 
@@ -372,10 +372,12 @@ range of 65,536 values when ``(K + 1)^6 >= 65,536``. This holds for every K
 from 6 (``7^6 = 117,649``) and fails at 5 (``6^6 = 46,656``). The six passes
 take 810 cycles whatever K is.
 
-K is 8. It may be set from 6 to 16 after the first synthesis, to the value that
-comes nearest 28,000 cells per partition. The candidate arithmetic (K
-multipliers, minimums and 24-bit adders in each of four slices) grows with K,
-which makes K the main lever on the partition's size.
+K may be set from 6 to 16 after the first synthesis, to the value that comes
+nearest 28,000 cells per partition. The candidate arithmetic (K multipliers,
+minimums and 24-bit adders in each of four slices) grows with K,
+which makes K the main lever on the partition's size. The first synthesis
+gave 40,713 cells at K = 8, and K = 6, the smallest legal value, is the
+nearest, so K is 6. The run record of the first synthesis keeps the counts.
 
 Floorplan
 ---------
