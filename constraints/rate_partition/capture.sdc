@@ -1,0 +1,4 @@
+# capture mode of rate_partition
+set sdc_mode capture
+set sdc_driver 1
+source [file join [file dirname [info script]] rate_partition.sdc]

@@ -1,0 +1,80 @@
+# rate_partition constraints, in ps and fF; func.sdc, shift.sdc, capture.sdc and views.sdc set the mode
+
+if {![info exists sdc_mode]} {
+    error "rate_partition.sdc is read through func.sdc, shift.sdc, capture.sdc or views.sdc"
+}
+if {![info exists sdc_driver]} {
+    set sdc_driver 1
+}
+
+# Port budgets
+# A boundary path has 1204.7 - 36 = 1168.7 ps after the setup uncertainty. The link inputs come
+# straight from the unit's pins, where the outside world takes 480 ps, and the unit's port
+# buffer and wire to our pin add 80 ps, so 560 ps are spent before the pin. Every other pin
+# is register to register with a unit register, and the unit's side holds the clamp AND gate
+# and the spine wire, so it gets 700 ps and we keep 468.7 ps for one clock-to-output or a pin
+# to a flop. Hold counts from the same clock edge, so every minimum delay is 0.
+set link_input_delay 560
+set input_delay 700
+set output_delay 700
+set hold_delay 0
+
+# clk
+set period [expr {$sdc_mode eq "shift" ? 10000.0 : 1204.7}]
+create_clock -name clk -period $period [get_ports clk]
+set_clock_uncertainty -setup 36 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# test controls by mode
+switch $sdc_mode {
+    func {
+        # Functional mode keeps the scan muxes on their D inputs.
+        set_case_analysis 0 [get_ports scan_en]
+        # Functional mode has test mode off.
+        set_case_analysis 0 [get_ports test_mode]
+    }
+    shift {
+        # Shift runs the chains through SI and holds every clock gate open.
+        set_case_analysis 1 [get_ports scan_en]
+        # Test mode stays on through shift.
+        set_case_analysis 1 [get_ports test_mode]
+    }
+    capture {
+        # Capture takes the functional D inputs into the scan flops.
+        set_case_analysis 0 [get_ports scan_en]
+        # Test mode stays on through capture.
+        set_case_analysis 1 [get_ports test_mode]
+    }
+    default {
+        error "unknown mode $sdc_mode"
+    }
+}
+
+# electrical environment
+if {$sdc_driver} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
+set_load 10 [all_outputs]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+# The register file has only a typical view, which stands for every corner, so it gets 10%.
+# Its checks are derated late only, because a smaller hold check would help.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -late 1.10 -cell_check [get_lib_cells */fakeregfile_128x64]
+
+# port delays against the mean clock arrival at the registers
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+set link_inputs [get_ports {link_valid* link_dest* link_length* link_qdepth*}]
+set other_inputs [get_ports {interval_start cfg_* weight_valid weight_link* weight_dest* weight_value* rst_n test_mode scan_en scan_in*}]
+set_input_delay {*}$outside -max $link_input_delay $link_inputs
+set_input_delay {*}$outside -min $hold_delay $link_inputs
+set_input_delay {*}$outside -max $input_delay $other_inputs
+set_input_delay {*}$outside -min $hold_delay $other_inputs
+set_output_delay {*}$outside -max $output_delay [all_outputs]
+set_output_delay {*}$outside -min $hold_delay [all_outputs]

@@ -1,0 +1,101 @@
+# rate_partition: synthesis to placed database, views and picture
+
+RP_BUILD ?= build/rate_partition
+RP_RTL ?= $(sort $(wildcard rtl/partition/*.sv)) $(sort $(wildcard rtl/common/*.sv))
+RP_FLOW := flow/rate_partition
+RP_SETTINGS := $(RP_FLOW)/settings.tcl
+RP_SDC := $(sort $(wildcard constraints/rate_partition/*.sdc))
+RP_LOGS := $(RP_BUILD)/logs
+
+RP_ENV = BUILD_DIR=$(RP_BUILD) RTL_FILES="$(RP_RTL)"
+
+# content stamps, one a stage
+RP_STAGE_INPUTS_synth := $(RP_RTL) $(RP_FLOW)/synth.tcl $(RP_SETTINGS) flow/common/platform.tcl
+RP_STAGE_INPUTS_floorplan := $(RP_FLOW)/floorplan.tcl $(RP_SETTINGS) $(COMMON_TCL)
+RP_STAGE_INPUTS_pdn := $(RP_FLOW)/pdn.tcl $(RP_SETTINGS) $(COMMON_TCL)
+RP_STAGE_INPUTS_scan := $(RP_FLOW)/scan.tcl $(RP_SETTINGS) $(COMMON_TCL)
+RP_STAGE_INPUTS_global_place := $(RP_FLOW)/global_place.tcl $(RP_SETTINGS) $(COMMON_TCL) $(RP_SDC)
+RP_STAGE_INPUTS_detail_place := $(RP_FLOW)/detail_place.tcl $(RP_SETTINGS) $(COMMON_TCL) $(RP_SDC)
+RP_STAGE_INPUTS_views := $(RP_FLOW)/views.tcl $(RP_SETTINGS) $(COMMON_TCL) $(RP_SDC)
+RP_STAGE_INPUTS_picture := $(RP_FLOW)/picture.py $(RP_SETTINGS)
+RP_STAGE_INPUTS_check := scripts/check_floorplan.tcl $(RP_SETTINGS) $(COMMON_TCL)
+RP_STAGE_INPUTS_fault := scripts/rotate_macro.tcl scripts/check_floorplan.tcl $(RP_SETTINGS) $(COMMON_TCL)
+
+$(RP_BUILD)/stamps/%.hash: FORCE
+	@$(STAMP) $@ $(RP_STAGE_INPUTS_$*)
+
+# stages
+$(RP_BUILD)/1_synth.v: $(RP_BUILD)/stamps/synth.hash
+	@mkdir -p $(RP_LOGS)
+	$(RP_ENV) $(RUN_YOSYS) -l $(RP_LOGS)/1_synth.log -c $(RP_FLOW)/synth.tcl
+	mv $(RP_BUILD)/1_synth.tmp.v $@
+
+$(RP_BUILD)/2_floorplan.odb: $(RP_BUILD)/1_synth.v $(RP_BUILD)/stamps/floorplan.hash
+	$(RP_ENV) $(RUN_OPENROAD) $(RP_FLOW)/floorplan.tcl $(call log,$(RP_LOGS)/2_floorplan.log)
+
+$(RP_BUILD)/3_pdn.odb: $(RP_BUILD)/2_floorplan.odb $(RP_BUILD)/stamps/pdn.hash
+	$(RP_ENV) $(RUN_OPENROAD) $(RP_FLOW)/pdn.tcl $(call log,$(RP_LOGS)/3_pdn.log)
+
+$(RP_BUILD)/4_scan.odb: $(RP_BUILD)/3_pdn.odb $(RP_BUILD)/stamps/scan.hash
+	$(RP_ENV) $(RUN_OPENROAD) $(RP_FLOW)/scan.tcl $(call log,$(RP_LOGS)/4_scan.log)
+
+$(RP_BUILD)/5_global_place.odb: $(RP_BUILD)/4_scan.odb $(RP_BUILD)/stamps/global_place.hash
+	$(RP_ENV) $(RUN_OPENROAD) $(RP_FLOW)/global_place.tcl $(call log,$(RP_LOGS)/5_global_place.log)
+
+$(RP_BUILD)/6_placed.odb: $(RP_BUILD)/5_global_place.odb $(RP_BUILD)/stamps/detail_place.hash
+	$(RP_ENV) $(RUN_OPENROAD) $(RP_FLOW)/detail_place.tcl $(call log,$(RP_LOGS)/6_detail_place.log)
+
+RP_VIEWS := $(RP_BUILD)/views/rate_partition.lef $(foreach corner,SS TT FF,$(RP_BUILD)/views/rate_partition_$(corner).lib)
+
+# one session a corner, so no view takes another corner's clock-to-output
+$(RP_BUILD)/views/rate_partition_%.lib: $(RP_BUILD)/6_placed.odb $(RP_BUILD)/stamps/views.hash
+	@mkdir -p $(RP_BUILD)/views
+	$(RP_ENV) VIEW_CORNER=$* $(RUN_OPENROAD) $(RP_FLOW)/views.tcl $(call log,$(RP_LOGS)/7_views_$*.log)
+
+$(RP_BUILD)/views/rate_partition.lef: $(RP_BUILD)/views/rate_partition_SS.lib
+	@test -f $@ || { echo "the SS session wrote no $@"; exit 1; }
+
+$(RP_BUILD)/rate_partition.png: $(RP_BUILD)/6_placed.odb $(RP_BUILD)/stamps/picture.hash
+	$(RP_ENV) timeout $(STAGE_TIMEOUT) $(KLAYOUT) -zz -r $(RP_FLOW)/picture.py $(call log,$(RP_LOGS)/8_picture.log)
+
+# checks
+$(RP_BUILD)/reports/check_floorplan.txt: $(RP_BUILD)/6_placed.odb $(RP_BUILD)/stamps/check.hash
+	$(RP_ENV) CHECK_DB=$< SETTINGS=$(RP_SETTINGS) $(RUN_OPENROAD) scripts/check_floorplan.tcl $(call log,$@.tmp)
+	mv $@.tmp $@
+
+# The fault run passes only when the check rejects a copy with one macro rotated.
+$(RP_BUILD)/faults/rotated_macro.txt: $(RP_BUILD)/6_placed.odb $(RP_BUILD)/stamps/fault.hash
+	@mkdir -p $(RP_BUILD)/faults
+	$(RP_ENV) SOURCE_DB=$< FAULT_DB=$(RP_BUILD)/faults/rotated_macro.odb $(RUN_OPENROAD) scripts/rotate_macro.tcl \
+		$(call log,$(RP_BUILD)/faults/rotate.log)
+	if $(RP_ENV) CHECK_DB=$(RP_BUILD)/faults/rotated_macro.odb SETTINGS=$(RP_SETTINGS) \
+		$(RUN_OPENROAD) scripts/check_floorplan.tcl > $@.tmp 2>&1; then \
+		echo "check_floorplan passed a rotated macro"; exit 1; fi
+	grep -q "orientation" $@.tmp || { cat $@.tmp; echo "check_floorplan failed for another reason"; exit 1; }
+	mv $@.tmp $@
+	@echo "check_floorplan rejected the rotated macro as expected"
+
+RP_EARLY_OUT ?= $(RP_BUILD)/signoff_early
+
+.PHONY: rate_partition rate_partition-synth rate_partition-floorplan rate_partition-pdn rate_partition-scan \
+	rate_partition-global-place rate_partition-place rate_partition-views rate_partition-picture \
+	check-floorplan check-floorplan-fault rate_partition-early rate_partition-clean
+
+rate_partition-synth: $(RP_BUILD)/1_synth.v
+rate_partition-floorplan: $(RP_BUILD)/2_floorplan.odb
+rate_partition-pdn: $(RP_BUILD)/3_pdn.odb
+rate_partition-scan: $(RP_BUILD)/4_scan.odb
+rate_partition-global-place: $(RP_BUILD)/5_global_place.odb
+rate_partition-place: $(RP_BUILD)/6_placed.odb
+rate_partition-views: $(RP_VIEWS)
+rate_partition-picture: $(RP_BUILD)/rate_partition.png
+check-floorplan: $(RP_BUILD)/reports/check_floorplan.txt
+check-floorplan-fault: $(RP_BUILD)/faults/rotated_macro.txt
+
+rate_partition: rate_partition-place rate_partition-views rate_partition-picture check-floorplan check-floorplan-fault
+
+rate_partition-early: $(RP_BUILD)/6_placed.odb
+	$(SIGNOFF) run signoff/rate_partition.toml --early $< --out $(RP_EARLY_OUT) -j $(THREADS)
+
+rate_partition-clean:
+	rm -rf $(RP_BUILD)

@@ -1,0 +1,74 @@
+# Settings of the rate_partition flow, read by every stage and by the floorplan check
+
+set design rate_partition
+set level partition
+
+# synthesis
+# The first Vt gives the flops, tie cells and clock buffers.
+set vts {LVT RVT SLVT}
+set synth_corner SS
+set synth_delay_target_ps 1100
+set slvt_share_max 0.28
+set flop_cell DFFHQNx1
+# DFFHQx4 has no scan twin, and the others are kept out for area or scan reasons.
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* DFFLQ* DFFASRHQN* DHL* DLL*}
+
+# sizing
+set util_target 0.53
+set util_margin 0.04
+# Cell area grows 8 to 24% from the scan netlist to the routed layout, so the core
+# is sized for the middle of that range and placement is judged against what is left of it.
+set growth_after_scan 0.16
+set growth_after_place 0.10
+
+# outline
+# The core stands off the die so that the edge rails and their vias lie inside it.
+set core_margin 0.54
+set macro_halo 2.0
+set macro_stack 3
+set band_min 8.0
+set channel 10.0
+set unit_margin 5.0
+set spine_min 15.0
+set spine_max 30.0
+
+# macro columns from west to east: the slice they serve, orientation and pin edge side
+# orientations as odb names them: MY is the LEF's FN
+set macro_columns {
+    {0 MY east}
+    {1 R0 west}
+    {2 MY east}
+    {3 R0 west}
+}
+set macro_roles {u_meter_a u_meter_b u_demand}
+# hold buffer room beside each pin edge, as a partial blockage past the halo
+set pin_edge_room 4.0
+set pin_edge_density 40
+
+# pins
+set pin_layer_hor M4
+set pin_layer_ver M5
+set link_pins {link_valid link_dest link_length link_qdepth}
+set middle_pins {clk rst_n}
+
+# routing
+set min_routing_layer M2
+set max_routing_layer M6
+set min_clock_layer M4
+set max_clock_layer M6
+
+# power grid
+set power_net VDD
+set ground_net VSS
+set supply_pin_layer M7
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# placement
+set place_density 0.55
+set scan_chains 4
+
+# timing
+set sdc_func constraints/rate_partition/func.sdc
+set sdc_views constraints/rate_partition/views.sdc
+set view_corners {SS TT FF}
