@@ -1,0 +1,91 @@
+# eru: the unit, with the eight hardened partitions as macros, from synthesis to a placed database
+
+ERU_BUILD ?= build/eru
+ERU_FLOW := flow/eru
+ERU_SETTINGS := $(ERU_FLOW)/settings.tcl
+ERU_UNIT_TCL := $(ERU_FLOW)/unit.tcl
+ERU_SDC := $(sort $(wildcard constraints/eru/*.sdc))
+ERU_LOGS := $(ERU_BUILD)/logs
+
+# The partition's RTL is read only for its ports, and its register file model keeps slang content.
+ERU_RTL ?= $(sort $(wildcard rtl/common/*.sv)) rtl/macro/fakeregfile_128x64.v \
+	$(sort $(wildcard rtl/partition/*.sv)) $(sort $(wildcard rtl/top/*.sv))
+
+# the partition's abstract and timing views, from its own flow
+ERU_PARTITION_VIEWS ?= $(RP_BUILD)/views
+ERU_PARTITION_LEF := $(ERU_PARTITION_VIEWS)/rate_partition.lef
+ERU_PARTITION_LIBS := $(foreach corner,SS TT FF,$(ERU_PARTITION_VIEWS)/rate_partition_$(corner).lib)
+
+# this level runs on 4 threads, whatever the others take
+ERU_THREADS := 4
+ERU_OPENROAD = timeout $(STAGE_TIMEOUT) $(OPENROAD) -no_init -no_splash -threads $(ERU_THREADS) -exit
+ERU_ENV = BUILD_DIR=$(ERU_BUILD) RTL_FILES="$(ERU_RTL)" FLOW_THREADS=$(ERU_THREADS) \
+	PARTITION_LEF=$(ERU_PARTITION_LEF) PARTITION_LIB=$(ERU_PARTITION_VIEWS)/rate_partition_SS.lib
+
+# $(call eru_timed,STAGE): prefix of a stage's command that adds its wall time to logs/times.txt
+eru_timed = /usr/bin/time -f "$(1) %e s" -a -o $(ERU_LOGS)/times.txt
+
+# content stamps, one a stage
+ERU_OPENROAD_TCL := $(ERU_SETTINGS) $(ERU_UNIT_TCL) $(COMMON_TCL)
+ERU_STAGE_INPUTS_synth := $(ERU_RTL) $(ERU_FLOW)/synth.tcl $(ERU_SETTINGS) flow/common/platform.tcl \
+	$(ERU_PARTITION_VIEWS)/rate_partition_SS.lib
+ERU_STAGE_INPUTS_floorplan := $(ERU_FLOW)/floorplan.tcl $(ERU_FLOW)/pins.tcl $(ERU_OPENROAD_TCL) \
+	$(ERU_PARTITION_LEF) $(ERU_PARTITION_VIEWS)/rate_partition_SS.lib
+ERU_STAGE_INPUTS_pdn := $(ERU_FLOW)/pdn.tcl $(ERU_FLOW)/bumps.tcl $(ERU_OPENROAD_TCL)
+ERU_STAGE_INPUTS_scan := $(ERU_FLOW)/scan.tcl $(ERU_OPENROAD_TCL)
+ERU_STAGE_INPUTS_global_place := $(ERU_FLOW)/global_place.tcl $(ERU_OPENROAD_TCL) $(ERU_SDC)
+ERU_STAGE_INPUTS_detail_place := $(ERU_FLOW)/detail_place.tcl $(ERU_OPENROAD_TCL) $(ERU_SDC) $(ERU_PARTITION_LIBS)
+ERU_STAGE_INPUTS_picture := $(ERU_FLOW)/picture.py $(ERU_PARTITION_LEF)
+
+$(ERU_BUILD)/stamps/%.hash: FORCE
+	@$(STAMP) $@ $(ERU_STAGE_INPUTS_$*)
+
+# a missing view is built by the partition's flow before its stamp is read
+$(ERU_BUILD)/stamps/synth.hash $(ERU_BUILD)/stamps/floorplan.hash: $(ERU_PARTITION_LEF) $(ERU_PARTITION_LIBS)
+
+# stages
+$(ERU_BUILD)/1_synth.v: $(ERU_BUILD)/stamps/synth.hash
+	@mkdir -p $(ERU_LOGS)
+	$(ERU_ENV) $(call eru_timed,synth) $(RUN_YOSYS) -l $(ERU_LOGS)/1_synth.log -c $(ERU_FLOW)/synth.tcl
+	mv $(ERU_BUILD)/1_synth.tmp.v $@
+
+$(ERU_BUILD)/2_floorplan.odb: $(ERU_BUILD)/1_synth.v $(ERU_BUILD)/stamps/floorplan.hash
+	$(ERU_ENV) $(call eru_timed,floorplan) $(ERU_OPENROAD) $(ERU_FLOW)/floorplan.tcl $(call log,$(ERU_LOGS)/2_floorplan.log)
+
+$(ERU_BUILD)/3_pdn.odb: $(ERU_BUILD)/2_floorplan.odb $(ERU_BUILD)/stamps/pdn.hash
+	$(ERU_ENV) $(call eru_timed,pdn) $(ERU_OPENROAD) $(ERU_FLOW)/pdn.tcl $(call log,$(ERU_LOGS)/3_pdn.log)
+
+$(ERU_BUILD)/4_scan.odb: $(ERU_BUILD)/3_pdn.odb $(ERU_BUILD)/stamps/scan.hash
+	$(ERU_ENV) $(call eru_timed,scan) $(ERU_OPENROAD) $(ERU_FLOW)/scan.tcl $(call log,$(ERU_LOGS)/4_scan.log)
+
+$(ERU_BUILD)/5_global_place.odb: $(ERU_BUILD)/4_scan.odb $(ERU_BUILD)/stamps/global_place.hash
+	$(ERU_ENV) $(call eru_timed,global_place) $(ERU_OPENROAD) $(ERU_FLOW)/global_place.tcl \
+		$(call log,$(ERU_LOGS)/5_global_place.log)
+
+$(ERU_BUILD)/6_placed.odb: $(ERU_BUILD)/5_global_place.odb $(ERU_BUILD)/stamps/detail_place.hash
+	$(ERU_ENV) $(call eru_timed,detail_place) $(ERU_OPENROAD) $(ERU_FLOW)/detail_place.tcl \
+		$(call log,$(ERU_LOGS)/6_detail_place.log)
+
+$(ERU_BUILD)/eru.png: $(ERU_BUILD)/6_placed.odb $(ERU_BUILD)/stamps/picture.hash
+	$(ERU_ENV) $(call eru_timed,picture) timeout $(STAGE_TIMEOUT) $(KLAYOUT) -zz -r $(ERU_FLOW)/picture.py \
+		$(call log,$(ERU_LOGS)/7_picture.log)
+
+ERU_EARLY_OUT ?= $(ERU_BUILD)/signoff_early
+
+.PHONY: eru eru-synth eru-floorplan eru-pdn eru-scan eru-global-place eru-place eru-picture eru-early eru-clean
+
+eru-synth: $(ERU_BUILD)/1_synth.v
+eru-floorplan: $(ERU_BUILD)/2_floorplan.odb
+eru-pdn: $(ERU_BUILD)/3_pdn.odb
+eru-scan: $(ERU_BUILD)/4_scan.odb
+eru-global-place: $(ERU_BUILD)/5_global_place.odb
+eru-place: $(ERU_BUILD)/6_placed.odb
+eru-picture: $(ERU_BUILD)/eru.png
+
+eru: eru-place eru-picture
+
+eru-early: $(ERU_BUILD)/6_placed.odb
+	$(SIGNOFF) run signoff/eru.toml --early $< --out $(ERU_EARLY_OUT) -j $(ERU_THREADS)
+
+eru-clean:
+	rm -rf $(ERU_BUILD)
