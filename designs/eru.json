@@ -70,6 +70,7 @@
       "+test=reset_core",
       "+test=reset_ring",
       "+test=reset_both",
+      "+test=reset_both +seed=7",
       "+test=power_cycle",
       "+test=four_cycle_rule",
       "+test=backpressure",
