@@ -49,7 +49,10 @@
       "+test=steady_demand",
       "+test=share_rise",
       "+test=four_cycle_rule",
-      "+test=weights"
+      "+test=weights",
+      "+test=saturation",
+      "+test=search",
+      "+test=demand"
     ]
   },
   "spec": "doc/specification.rst",
