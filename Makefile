@@ -8,6 +8,22 @@ include flow/make/rate_partition.mk
 
 .PHONY: all ci
 
-all: rate_partition
+all: rate_partition eru
 
-ci: rate_partition-place check-floorplan check-floorplan-fault
+# continuous integration: function at both levels, the partition through
+# placement with its checks, and early sign-off of both levels
+CI_OUT := build/ci
+
+.PHONY: ci-function-rate_partition ci-function-eru ci-early-eru
+
+ci-function-rate_partition:
+	$(SIGNOFF) run signoff/rate_partition.toml --only lock,design,bench,mutants --out $(CI_OUT)/rate_partition_function
+
+ci-function-eru:
+	$(SIGNOFF) run signoff/eru.toml --only lock,design,bench,mutants --out $(CI_OUT)/eru_function
+
+ci-early-eru: $(ERU_BUILD)/1_synth.v
+	$(SIGNOFF) run signoff/eru.toml --early $< --out $(CI_OUT)/eru_early -j $(THREADS)
+
+ci: ci-function-rate_partition ci-function-eru rate_partition-place check-floorplan check-floorplan-fault \
+	rate_partition-early ci-early-eru

@@ -783,7 +783,7 @@ against the model.
    * - run
      - case
    * - ``workload``
-     - random traffic on the four links over several intervals
+     - every link at 64-byte descriptors one per four cycles, sweeping all destinations, for three intervals
    * - ``schedule``
      - rates in cycles 836 to 963 and in no other cycle, the last destination group included, and weight writes queued across the rate pass applied in the idle window
    * - ``reset``
@@ -797,7 +797,13 @@ against the model.
    * - ``four_cycle_rule``
      - a ``drop_pulse`` for every descriptor closer than four cycles to the last accepted one
    * - ``weights``
-     - weights 1 to 16 on one link, with shares in proportion
+     - weights 1 to 16 on one link, with shares in proportion, and eight weight writes applied in one idle window with eight credit pulses
+   * - ``saturation``
+     - a flow whose 5/4 demand passes 65,535 units below the limited threshold, and sets of weight-16 flows whose first-pass totals reach multiples of 2^16
+   * - ``search``
+     - random capacities (every queue shift, odd depths, the minimum capacity, a queue deeper than the rate), weights and backlogged sets, with capacities at the edges of the first two passes
+   * - ``demand``
+     - small flows over every EWMA shift, then large flows whose smoothed demand reaches bit 22
 
 Model, mutants and coverage
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

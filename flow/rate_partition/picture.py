@@ -15,6 +15,11 @@ config.read_lef_with_def = False
 config.produce_cell_outlines = True
 config.cell_outline_layer = "OUTLINE"
 
+# no pin shapes or labels, which would cover the picture with text
+config.produce_pins = False
+config.produce_labels = False
+config.produce_lef_pins = False
+
 view = pya.LayoutView()
 view.load_layout(os.path.join(build, "6_placed.def"), options, True)
 view.max_hier()
@@ -22,23 +27,23 @@ view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
 view.set_config("cell-box-visible", "false")
-view.set_config("min-inst-label-size", "100000")
 view.zoom_fit()
 
-# a light colour a layer, with the cell outlines and macros on top
-palette = ["#c0c0c0", "#4060c0", "#40a040", "#c04040", "#c080c0", "#e0a000", "#00a0a0", "#a06040", "#606060"]
+# rails of the placed rows, the macros' M4 and the straps; other layers hidden
+shown = {"M1": "#60b060", "M4": "#303030", "M5": "#e0c060", "M7": "#d04040", "OUTLINE": "#303030"}
 layers = view.begin_layers()
-index = 0
 while not layers.at_end():
     layer = layers.current().dup()
-    layer.fill_color = int(palette[index % len(palette)][1:], 16)
-    layer.frame_color = layer.fill_color
-    layer.dither_pattern = 1
+    colour = shown.get(layer.source.split(" ")[0].strip())
+    layer.visible = colour is not None
+    if colour:
+        layer.fill_color = int(colour[1:], 16)
+        layer.frame_color = layer.fill_color
+        layer.dither_pattern = 1
     view.set_layer_properties(layers, layer)
-    index += 1
     layers.next()
 
 output = os.path.join(build, "rate_partition.png")
-view.save_image(output + ".tmp.png", 1600, 1600)
+view.save_image(output + ".tmp.png", 800, 800)
 os.replace(output + ".tmp.png", output)
 print(f"wrote {output}")
