@@ -13,8 +13,15 @@ all: rate_partition eru
 # continuous integration: function at both levels, the partition through
 # placement with its checks, and early sign-off of both levels
 CI_OUT := build/ci
+PYTHON := python3
 
-.PHONY: ci-function-rate_partition ci-function-eru ci-early-eru
+.PHONY: ci-model ci-function-rate_partition ci-function-eru ci-early-eru
+
+# the model's own tests, and the committed cases equal to a fresh generation
+ci-model:
+	$(PYTHON) -m unittest model.test_model
+	$(PYTHON) model/gen_eru_cases.py --check
+	$(PYTHON) model/partition_cases.py --check
 
 ci-function-rate_partition:
 	$(SIGNOFF) run signoff/rate_partition.toml --only lock,design,bench,mutants --out $(CI_OUT)/rate_partition_function
@@ -25,5 +32,5 @@ ci-function-eru:
 ci-early-eru: $(ERU_BUILD)/1_synth.v
 	$(SIGNOFF) run signoff/eru.toml --early $< --out $(CI_OUT)/eru_early -j $(THREADS)
 
-ci: ci-function-rate_partition ci-function-eru rate_partition-place check-floorplan check-floorplan-fault \
-	rate_partition-early ci-early-eru
+ci: ci-model ci-function-rate_partition ci-function-eru rate_partition-place check-floorplan check-floorplan-fault \
+	check-flow-faults rate_partition-early ci-early-eru

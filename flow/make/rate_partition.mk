@@ -99,3 +99,27 @@ rate_partition-early: $(RP_BUILD)/6_placed.odb
 
 rate_partition-clean:
 	rm -rf $(RP_BUILD)
+
+# The flow's own checks, each seen to reject one planted fault: a constraint that matches
+# nothing, an unclocked register, a supply pin off its net, and a macro on top of another.
+RP_FLOW_FAULTS := unmatched_sdc unclocked_flop supply_open
+RP_STAGE_INPUTS_flow_faults := scripts/flow_fault.tcl scripts/overlap_macro.tcl scripts/check_floorplan.tcl \
+	$(RP_SETTINGS) $(COMMON_TCL) $(RP_SDC)
+
+$(RP_BUILD)/faults/flow_faults.txt: $(RP_BUILD)/6_placed.odb $(RP_BUILD)/stamps/flow_faults.hash
+	@mkdir -p $(RP_BUILD)/faults
+	for fault in $(RP_FLOW_FAULTS); do \
+		if $(RP_ENV) FAULT=$$fault $(RUN_OPENROAD) scripts/flow_fault.tcl > $(RP_BUILD)/faults/$$fault.log 2>&1; then \
+			cat $(RP_BUILD)/faults/$$fault.log; echo "the flow's checks missed the fault $$fault"; exit 1; fi; \
+		grep "^FAIL:" $(RP_BUILD)/faults/$$fault.log || { cat $(RP_BUILD)/faults/$$fault.log; echo "$$fault crashed instead of failing a check"; exit 1; }; \
+	done
+	$(RP_ENV) SOURCE_DB=$< FAULT_DB=$(RP_BUILD)/faults/overlap_macro.odb $(RUN_OPENROAD) scripts/overlap_macro.tcl \
+		$(call log,$(RP_BUILD)/faults/overlap.log)
+	if $(RP_ENV) CHECK_DB=$(RP_BUILD)/faults/overlap_macro.odb SETTINGS=$(RP_SETTINGS) \
+		$(RUN_OPENROAD) scripts/check_floorplan.tcl > $(RP_BUILD)/faults/overlap_check.txt 2>&1; then \
+		echo "check_floorplan passed a macro on top of another"; exit 1; fi
+	grep "overlaps" $(RP_BUILD)/faults/overlap_check.txt
+	echo "every planted fault was rejected" > $@
+
+.PHONY: check-flow-faults
+check-flow-faults: $(RP_BUILD)/faults/flow_faults.txt
