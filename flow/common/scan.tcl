@@ -54,26 +54,39 @@ proc scan_flops {} {
 # is walked in bands of rows, alternating direction, from the south edge up.
 # SDFHx has only QN, so every link inverts, which the test patterns take into account.
 proc scan_stitch {chains scan_in scan_out band buffer_cell} {
+    set numbers {}
+    for {set chain 0} {$chain < $chains} {incr chain} {
+        lappend numbers $chain
+    }
+    return [scan_stitch_flops [scan_flops] $numbers $scan_in $scan_out $band $buffer_cell]
+}
+
+# The same for a given set of flops on the given chain numbers. No chain ends on a flop whose
+# name matches last_pattern (a synchronizer's first stage, which must not drive a port): such a
+# flop trades places with the nearest one before it.
+proc scan_stitch_flops {flops numbers scan_in scan_out band buffer_cell {last_pattern {}}} {
     set block [ord::get_db_block]
     set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
     set band_dbu [expr {round($band * $dbu)}]
     set buffer_master [[ord::get_db] findMaster $buffer_cell]
-    set flops {}
-    foreach inst [scan_flops] {
+    set chains [llength $numbers]
+    set located {}
+    foreach inst $flops {
         lassign [$inst getLocation] x y
-        lappend flops [list $x $y $inst]
+        lappend located [list $x $y $inst]
     }
-    set flops [lsort -integer -index 0 $flops]
-    set total [llength $flops]
+    set located [lsort -integer -index 0 $located]
+    set total [llength $located]
     if {$total < $chains} {
         fail "only $total scan flops for $chains chains"
     }
     set lengths {}
-    for {set chain 0} {$chain < $chains} {incr chain} {
-        set first [expr {$chain * $total / $chains}]
-        set last [expr {($chain + 1) * $total / $chains - 1}]
+    for {set index 0} {$index < $chains} {incr index} {
+        set chain [lindex $numbers $index]
+        set first [expr {$index * $total / $chains}]
+        set last [expr {($index + 1) * $total / $chains - 1}]
         set group {}
-        foreach entry [lrange $flops $first $last] {
+        foreach entry [lrange $located $first $last] {
             lassign $entry x y inst
             set row [expr {$y / $band_dbu}]
             set key [expr {$row % 2 ? -$x : $x}]
@@ -81,6 +94,21 @@ proc scan_stitch {chains scan_in scan_out band buffer_cell} {
         }
         set group [lsort -integer -index 1 $group]
         set group [lsort -integer -index 0 $group]
+        if {$last_pattern ne ""} {
+            set end [expr {[llength $group] - 1}]
+            set swap $end
+            while {$swap >= 0 && [string match $last_pattern [[lindex $group $swap 2] getName]]} {
+                incr swap -1
+            }
+            if {$swap < 0} {
+                fail "every flop of chain $chain matches $last_pattern"
+            }
+            if {$swap != $end} {
+                set moved [lindex $group $swap]
+                set group [lreplace $group $swap $swap [lindex $group $end]]
+                set group [lreplace $group $end $end $moved]
+            }
+        }
 
         set in_port [$block findBTerm "$scan_in\[$chain\]"]
         set out_port [$block findBTerm "$scan_out\[$chain\]"]
@@ -97,7 +125,8 @@ proc scan_stitch {chains scan_in scan_out band buffer_cell} {
         }
 
         # A buffer from the chain's last QN drives the scan output on a net of its own. The old
-        # net may be the shared constant of the tie cell, which goes only when nothing else uses it.
+        # net may come from the shared constant of the tie cell, through port buffers, which go
+        # as far as nothing else uses them.
         set old [$out_port getNet]
         set out_net [odb::dbNet_create $block "scan_out_chain_$chain"]
         $out_port disconnect
@@ -108,68 +137,119 @@ proc scan_stitch {chains scan_in scan_out band buffer_cell} {
         [$buffer findITerm Y] connect $out_net
         $buffer setLocation {*}[$last getLocation]
         $buffer setPlacementStatus PLACED
-        if {$old ne "NULL" && [llength [$old getBTerms]] == 0} {
-            set loads 0
-            set drivers {}
-            foreach iterm [$old getITerms] {
-                if {[$iterm isOutputSignal]} { lappend drivers $iterm } else { incr loads }
-            }
-            if {$loads == 0} {
-                foreach iterm $drivers {
-                    set driver [$iterm getInst]
-                    $iterm disconnect
-                    set used 0
-                    foreach other [$driver getITerms] {
-                        if {[$other isOutputSignal] && [$other getNet] ne "NULL"} { set used 1 }
-                    }
-                    if {!$used} { odb::dbInst_destroy $driver }
-                }
-                odb::dbNet_destroy $old
-            }
+        if {$old ne "NULL"} {
+            scan_remove_unloaded $old
         }
         lappend lengths [llength $group]
     }
     return $lengths
 }
 
+# Removes a net that drives nothing, with its drivers, and so on back along their inputs.
+proc scan_remove_unloaded {net} {
+    if {[llength [$net getBTerms]]} return
+    set drivers {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { lappend drivers $iterm } else return
+    }
+    set inputs {}
+    foreach iterm $drivers {
+        set driver [$iterm getInst]
+        $iterm disconnect
+        set used 0
+        foreach other [$driver getITerms] {
+            if {[$other isOutputSignal] && [$other getNet] ne "NULL"} { set used 1 }
+        }
+        if {$used} continue
+        foreach other [$driver getITerms] {
+            if {[$other isInputSignal] && [$other getNet] ne "NULL"} { lappend inputs [$other getNet] }
+        }
+        odb::dbInst_destroy $driver
+    }
+    odb::dbNet_destroy $net
+    foreach input [lsort -unique $inputs] {
+        scan_remove_unloaded $input
+    }
+}
+
+# The scan inputs and ports that a net reaches, directly or through buffers that repair added
+proc scan_net_reach {net} {
+    set scan_inputs {}
+    set ports {}
+    set nets [list $net]
+    set seen {}
+    while {[llength $nets]} {
+        set nets [lassign $nets current]
+        if {[dict exists $seen $current]} continue
+        dict set seen $current 1
+        foreach bterm [$current getBTerms] {
+            lappend ports [$bterm getName]
+        }
+        foreach iterm [$current getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            if {[string match SDFH* [$master getName]]} {
+                if {[[$iterm getMTerm] getName] eq "SI"} { lappend scan_inputs $iterm }
+                continue
+            }
+            set inputs 0
+            set outputs {}
+            foreach other [$inst getITerms] {
+                if {[$other isInputSignal]} { incr inputs }
+                if {[$other isOutputSignal] && [$other getNet] ne "NULL"} { lappend outputs [$other getNet] }
+            }
+            if {$inputs == 1 && [llength $outputs] == 1 && [string match BUF* [$master getName]]} {
+                lappend nets [lindex $outputs 0]
+            }
+        }
+    }
+    return [list $scan_inputs $ports]
+}
+
+# The flops of one chain in order from its input port; fails on a fork or a loop.
+proc scan_chain_members {chain scan_in} {
+    set net [[[ord::get_db_block] findBTerm "$scan_in\[$chain\]"] getNet]
+    set members {}
+    set seen {}
+    while 1 {
+        set next [lindex [scan_net_reach $net] 0]
+        if {[llength $next] == 0} break
+        if {[llength $next] > 1} {
+            return -code error "chain $chain forks at [$net getName]"
+        }
+        set inst [[lindex $next 0] getInst]
+        if {[dict exists $seen [$inst getName]]} {
+            return -code error "chain $chain loops at [$inst getName]"
+        }
+        dict set seen [$inst getName] 1
+        lappend members $inst
+        set net [[$inst findITerm QN] getNet]
+    }
+    return $members
+}
+
 # Follows each chain from its input port; returns the lengths, or fails on a broken chain.
-proc scan_trace {chains scan_in scan_out} {
-    set block [ord::get_db_block]
+# The chains, numbered from first_chain, must hold every scan flop of the block between them.
+proc scan_trace {chains scan_in scan_out {first_chain 0}} {
     set seen {}
     set lengths {}
-    for {set chain 0} {$chain < $chains} {incr chain} {
-        set net [[$block findBTerm "$scan_in\[$chain\]"] getNet]
-        set length 0
-        while 1 {
-            set next {}
-            foreach iterm [$net getITerms] {
-                if {[[$iterm getMTerm] getName] eq "SI" && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
-                    lappend next [$iterm getInst]
-                }
-            }
-            if {[llength $next] == 0} break
-            if {[llength $next] > 1} {
-                return -code error "chain $chain forks at [$net getName]"
-            }
-            set inst [lindex $next 0]
+    for {set chain $first_chain} {$chain < $first_chain + $chains} {incr chain} {
+        set members [scan_chain_members $chain $scan_in]
+        foreach inst $members {
             if {[dict exists $seen [$inst getName]]} {
-                return -code error "chain $chain loops at [$inst getName]"
+                return -code error "[$inst getName] is on two chains"
             }
             dict set seen [$inst getName] 1
-            incr length
-            set net [[$inst findITerm QN] getNet]
         }
-        set ends 0
-        foreach iterm [$net getITerms] {
-            if {[[$iterm getInst] getName] ne "scan_out_buffer_$chain"} continue
-            foreach bterm [[[[$iterm getInst] findITerm Y] getNet] getBTerms] {
-                if {[$bterm getName] eq "$scan_out\[$chain\]"} { set ends 1 }
-            }
+        set ports {}
+        if {[llength $members]} {
+            set ports [lindex [scan_net_reach [[[lindex $members end] findITerm QN] getNet]] 1]
         }
-        if {!$ends} {
+        if {"$scan_out\[$chain\]" ni $ports} {
             return -code error "chain $chain does not end at $scan_out\[$chain\]"
         }
-        lappend lengths $length
+        lappend lengths [llength $members]
     }
     set total [llength [scan_flops]]
     if {[dict size $seen] != $total} {

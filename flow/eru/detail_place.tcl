@@ -2,6 +2,7 @@
 source flow/eru/settings.tcl
 source flow/common/platform.tcl
 source flow/common/openroad.tcl
+source flow/common/scan.tcl
 source flow/eru/unit.tcl
 
 set build $::env(BUILD_DIR)
@@ -13,6 +14,12 @@ set_unit_parasitics
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_clock_layer
 set_dont_use $dont_use
 
+# Repair once more: the scan nets were stitched after the last repair, and the long ones need
+# buffers and some setup repair.
+estimate_parasitics -placement
+repair_design
+estimate_parasitics -placement
+repair_timing -setup -skip_pin_swap
 detailed_placement
 optimize_mirroring
 utl::teeStringBegin
@@ -28,6 +35,9 @@ foreach inst [[ord::get_db_block] getInsts] {
 if {$unplaced} {
     fail "$unplaced instances are not placed"
 }
+check_unit_chains
+global_connect
+check_unit_supplies
 
 # Timing
 # The partitions are timed by their Liberty from the placed partition with an ideal clock,
@@ -35,8 +45,9 @@ if {$unplaced} {
 estimate_parasitics -placement
 check_constraints $reports/6_placed_check_setup.txt
 report_timing_summary $reports/6_placed_timing.txt
-report_checks -path_delay max -group_path_count 10 -format full_clock_expanded > $reports/6_placed_paths.txt
+report_checks -path_delay max -group_path_count 20 -format full_clock_expanded > $reports/6_placed_paths.txt
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > $reports/6_placed_hold_paths.txt
+report_worst_paths $reports/6_placed_worst_paths.txt 20
 
 # cell count and Vt mix of the unit's own logic
 set counts {L 0 R 0 SL 0}

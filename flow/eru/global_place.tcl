@@ -1,7 +1,8 @@
-# Port buffers, placement guidance and timing-driven global placement of the unit's own cells
+# Port buffers, timing-driven global placement of the unit's own cells and scan stitching
 source flow/eru/settings.tcl
 source flow/common/platform.tcl
 source flow/common/openroad.tcl
+source flow/common/scan.tcl
 source flow/eru/unit.tcl
 
 set build $::env(BUILD_DIR)
@@ -16,48 +17,9 @@ set_dont_use $dont_use
 # one buffer at every switching port, in the margins
 buffer_ports -buffer_cell BUFx2_ASAP7_75t_$vt_cell_tag([lindex $vts 0])
 
-# Placement guidance
-# Only the ends of the spine get regions: the ring node, register file and power sequencer
-# at the west end, the cell builder and output FIFO at the east end. The rest (clamps,
-# banks, timer, rate bus) follows its partition pins without help.
-set block [ord::get_db_block]
-set core [$block getCoreArea]
-set south_top 0
-set north_bottom [$core yMax]
-foreach inst [partitions] {
-    set box [$inst getBBox]
-    if {[partition_index $inst] < 4} {
-        set north_bottom [expr {min($north_bottom, [$box yMin])}]
-    } else {
-        set south_top [expr {max($south_top, [$box yMax])}]
-    }
-}
-set end_length [dbu 60.0]
-set guides [list \
-    west [list [$core xMin] $south_top [expr {[$core xMin] + $end_length}] $north_bottom] \
-        {u_ring_node.* u_register_file.* u_power_sequencer.* u_core_reset.*} \
-    east [list [expr {[$core xMax] - $end_length}] $south_top [$core xMax] $north_bottom] \
-        {u_cell_builder.* u_cell_fifo.*}]
-foreach {name box patterns} $guides {
-    set region [odb::dbRegion_create $block spine_$name]
-    odb::dbBox_create $region {*}$box
-    $region setRegionType SUGGESTED
-    set group [odb::dbGroup_create $region spine_$name]
-    set members 0
-    foreach inst [$block getInsts] {
-        foreach pattern $patterns {
-            if {[string match $pattern [$inst getName]]} {
-                $group addInst $inst
-                incr members
-                break
-            }
-        }
-    }
-    puts "region spine_$name: $members cells"
-    if {!$members} {
-        fail "no cell matches the $name end of the spine"
-    }
-}
+# No placement regions. The ports pull the ring node west and the cell builder east unaided,
+# and regions at the ends of the spine, filled past the target density, kept global placement
+# from converging and left the legalizer thousands of overlaps.
 
 global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
 
@@ -67,5 +29,28 @@ estimate_parasitics -placement
 check_constraints $reports/5_global_place_check_setup.txt
 report_timing_summary $reports/5_global_place_timing.txt
 
+# Scan chains by location, one clock domain each
+# They are stitched last, because the timer does not follow these odb edits in the same
+# session; the next stage reads them afresh.
+set domain_flops [dict create clk {} ring_clk {}]
+foreach inst [scan_flops] {
+    dict lappend domain_flops [flop_clock_port $inst] $inst
+}
+if {[dict size $domain_flops] != 2} {
+    fail "scan flops on clocks other than clk and ring_clk: [dict keys $domain_flops]"
+}
+set buffer_cell BUFx2_ASAP7_75t_$vt_cell_tag([lindex $vts 0])
+set core_chains {}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    lappend core_chains [expr {$core_first_chain + $chain}]
+}
+set lengths [scan_stitch_flops [dict get $domain_flops clk] $core_chains scan_in scan_out 5.0 \
+    $buffer_cell $synchronizer_first_stage]
+lappend lengths {*}[scan_stitch_flops [dict get $domain_flops ring_clk] [list $ring_chain] scan_in scan_out 5.0 \
+    $buffer_cell $synchronizer_first_stage]
+puts "scan chains $core_first_chain to $ring_chain stitched, lengths $lengths"
+check_unit_chains
+
 global_connect
+check_unit_supplies
 save_checkpoint $build/5_global_place.odb

@@ -8,6 +8,11 @@ set build $::env(BUILD_DIR)
 set reports $build/reports
 
 load_unit_checkpoint $build/2_floorplan.odb $synth_corner
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set core_left [um [$core xMin]]
+set core_right [um [$core xMax]]
+set core_bottom [um [$core yMin]]
 
 # Supplies
 # The partitions are the switched domain: their supply pin goes to VDD_RE, and every other
@@ -22,80 +27,110 @@ add_global_connection -net $ground_net -inst_pattern {.*} -pin_pattern {^VSS$} -
 global_connect
 set_voltage_domain -name CORE -power $always_on_net -ground $ground_net -secondary_power $switched_net
 
+# Spine and the unit's columns between the partitions
+set columns {}
+foreach inst [partitions] {
+    set box [$inst getBBox]
+    if {[partition_index $inst] < 4} {
+        set north_bottom [um [$box yMin]]
+        set north_top [um [$box yMax]]
+    } else {
+        set south_bottom [um [$box yMin]]
+        set south_top [um [$box yMax]]
+        lappend columns [um [$box xMin]] [um [$box xMax]]
+    }
+}
+set columns [lsort -real $columns]
+set gaps [list $core_left [lindex $columns 0]]
+foreach {left right} [lrange $columns 1 end-1] {
+    lappend gaps $left $right
+}
+lappend gaps [lindex $columns end] $core_right
+
 # Unit grid
-# Rails and M5/M6 straps as in the platform's grid; M8 and M9 wide and dense, since they
-# carry all three supplies from the bumps to the partitions.
 define_pdn_grid -name unit -voltage_domains CORE
 add_pdn_stripe -grid unit -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid unit -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 set unit_nets [list $always_on_net $ground_net]
-add_pdn_stripe -grid unit -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3 -nets $unit_nets
-add_pdn_stripe -grid unit -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513 -nets $unit_nets
-# Unit M8 lies in the spine alone. Left in the margins beside the outer partitions, it
-# formed strips too narrow for M9 straps of its nets, which pdngen cannot repair (PDN-0179).
-set south_top 0
-set north_bottom [[ord::get_db_block] getDieArea]
-set north_bottom [$north_bottom yMax]
-foreach inst [partitions] {
-    set box [$inst getBBox]
-    if {[partition_index $inst] < 4} {
-        set north_bottom [expr {min($north_bottom, [$box yMin])}]
-    } else {
-        set south_top [expr {max($south_top, [$box yMax])}]
-    }
+
+# M5 straps as in the platform's grid. Each column of rows beside a partition needs a pair of
+# its own, or its rails float, so a column that the regular pitch misses gets one at its centre.
+set m5_width 0.12
+set m5_spacing 0.072
+set m5_pitch 5.4
+set m5_offset 0.3
+add_pdn_stripe -grid unit -layer M5 -width $m5_width -spacing $m5_spacing -pitch $m5_pitch -offset $m5_offset -nets $unit_nets
+set m5_pair [expr {2 * $m5_width + $m5_spacing}]
+foreach {left right} $gaps {
+    set first [expr {$left - $core_left + ($left > $core_left ? $macro_halo : 0.0)}]
+    set last [expr {$right - $core_left - ($right < $core_right ? $macro_halo : 0.0)}]
+    set start [expr {$m5_offset + ceil(($first - $m5_offset) / $m5_pitch) * $m5_pitch}]
+    if {$start + $m5_pair <= $last} continue
+    set centre [expr {round((($first + $last - $m5_pair) / 2.0) / 0.054) * 0.054}]
+    puts [format "M5 pair added at %.3f um for the rows from %.3f to %.3f um" [expr {$core_left + $centre}] $left $right]
+    add_pdn_stripe -grid unit -layer M5 -width $m5_width -spacing $m5_spacing -pitch $m5_pitch -offset $centre \
+        -number_of_straps 1 -nets $unit_nets
 }
-set spine_offset [expr {[um [expr {$south_top - [[[ord::get_db_block] getCoreArea] yMin]}]] + 1.0}]
-set spine_pairs [expr {int(([um [expr {$north_bottom - $south_top}]] - 2.0 - 3.6) / 5.4) + 1}]
-add_pdn_stripe -grid unit -layer M8 -width 1.6 -spacing 0.4 -pitch 5.4 -offset $spine_offset \
-    -number_of_straps $spine_pairs -nets $unit_nets
+
+set m6_width 0.288
+set m6_spacing 0.096
+set m6_pitch 5.4
+set m6_offset 0.513
+add_pdn_stripe -grid unit -layer M6 -width $m6_width -spacing $m6_spacing -pitch $m6_pitch -offset $m6_offset -nets $unit_nets
+
+# M8 runs across the die in three bands: VDD_RE and VSS over each partition row, which tie
+# the four partitions of a row together, and VDD_AON and VSS in the spine.
+set m8_width 1.6
+set m8_spacing 0.4
+set m8_pitch 5.4
+proc add_m8_pairs {nets first_centre top} {
+    global m8_width m8_spacing m8_pitch core_bottom
+    set pairs [expr {int(floor(($top - $first_centre - $m8_width / 2.0 - $m8_width - $m8_spacing) / $m8_pitch)) + 1}]
+    if {$pairs < 2} {
+        fail [format "only %d M8 pairs fit from %.3f to %.3f um" $pairs $first_centre $top]
+    }
+    add_pdn_stripe -grid unit -layer M8 -width $m8_width -spacing $m8_spacing -pitch $m8_pitch \
+        -offset [expr {$first_centre - $core_bottom}] -number_of_straps $pairs -nets $nets
+}
+set partition_nets [list $switched_net $ground_net]
+add_m8_pairs $partition_nets [expr {$south_bottom + 1.0}] $south_top
+add_m8_pairs $partition_nets [expr {$north_bottom + 1.0}] $north_top
+
+# In the spine each pair sits in the gap between two M6 pairs. Their stacks down to M5 land
+# an M6 pad under the strap, and pdngen drops every stack whose pad would touch an M6 strap
+# of the other net.
+set m6_pair_centre [expr {$core_bottom + $m6_offset + ($m6_width + $m6_spacing) / 2.0}]
+set m8_pair_half [expr {($m8_width + $m8_spacing) / 2.0}]
+set clearance 0.5
+set gap_centre [expr {$m6_pair_centre + $m6_pitch / 2.0}]
+set gap_centre [expr {$gap_centre + ceil(($south_top + $clearance + $m8_width / 2.0 + $m8_pair_half - $gap_centre) / $m6_pitch) * $m6_pitch}]
+add_m8_pairs $unit_nets [expr {$gap_centre - $m8_pair_half}] [expr {$north_bottom - $clearance}]
 add_pdn_stripe -grid unit -layer M9 -width 1.6 -spacing 0.4 -pitch 8.0 -offset 4.04 \
     -nets [list $ground_net $switched_net $always_on_net]
 
 add_pdn_connect -grid unit -layers {M1 M2}
 add_pdn_connect -grid unit -layers {M2 M5}
 add_pdn_connect -grid unit -layers {M5 M6}
-# M5 meets M8 in stacks: unit M7 straps in the margins left channels that pdngen could not
-# repair (PDN-0179). The stacks' V6 cuts keep the deck's pitch.
+# The V6 cuts of the M5 to M8 stacks keep the deck's spacing at this pitch.
 add_pdn_connect -grid unit -layers {M5 M8} -cut_pitch 0.078
-# and its default V8 arrays fail the GDS wire check
+# and V8 arrays at the default pitch fail the GDS wire check
 add_pdn_connect -grid unit -layers {M8 M9} -cut_pitch 0.114
 
 # Partition grid
-# M8 straps over each partition carry VDD_RE and VSS to its M7 pins and take them from M9.
+# The M8 bands over the rows reach each partition's M7 pins through this grid's vias alone.
 define_pdn_grid -macro -name partition -instances [lmap inst [partitions] { $inst getName }] \
     -voltage_domains CORE -halo {0 0 0 0} -grid_over_boundary
-add_pdn_stripe -grid partition -layer M8 -width 1.6 -spacing 0.4 -pitch 5.4 -offset 1.0 \
-    -nets [list $switched_net $ground_net]
 add_pdn_connect -grid partition -layers {M7 M8}
-add_pdn_connect -grid partition -layers {M8 M9} -cut_pitch 0.114
 
 pdngen
 
 source flow/eru/bumps.tcl
 
 # checks
-foreach inst [partitions] {
-    foreach pin [list $partition_power_pin $partition_ground_pin] net [list $switched_net $ground_net] {
-        set iterm [$inst findITerm $pin]
-        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getName] ne $net} {
-            fail "[$inst getName]/$pin is not on $net"
-        }
-    }
-}
-set off_supply 0
-foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] getName] eq $partition_cell} continue
-    foreach iterm [$inst getITerms] {
-        set type [[$iterm getMTerm] getSigType]
-        if {$type ni {POWER GROUND}} continue
-        set expected [expr {$type eq "POWER" ? $always_on_net : $ground_net}]
-        if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getName] ne $expected} { incr off_supply }
-    }
-}
-if {$off_supply} {
-    fail "$off_supply supply pins of the unit's cells are not on $always_on_net or $ground_net"
-}
+check_unit_supplies
+# check_power_grid writes its error file only when it fails, so an old one goes first.
 foreach net [list $always_on_net $switched_net $ground_net] {
+    file delete $reports/3_pdn_$net.txt
     if {[catch {check_power_grid -net $net -error_file $reports/3_pdn_$net.txt} message]} {
         fail "power grid of $net: $message"
     }

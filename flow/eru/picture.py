@@ -1,4 +1,4 @@
-# Layout picture of the placed unit, from its DEF, the platform's LEFs and the partition's abstract
+# Layout picture of the placed unit: die, partitions and the unit's own cells
 import os
 import pya
 
@@ -14,31 +14,68 @@ config.lef_files = [os.path.join(platform, "lef", "asap7_tech_1x_201209.lef")] +
 config.read_lef_with_def = False
 config.produce_cell_outlines = True
 config.cell_outline_layer = "OUTLINE"
+config.produce_pins = False
+config.produce_labels = False
+config.produce_lef_pins = False
+# take every macro from its LEF, or the cells come in empty
+config.macro_resolution_mode = 1
+
+placed = pya.Layout()
+placed.read(os.path.join(build, "6_placed.def"), options)
+top = placed.top_cell()
+
+# The grid straps would cover everything, so the picture is redrawn from the instance boxes
+# alone: the die as a frame, partitions in grey, taps in light grey, other cells in blue.
+# The DEF's supply vias come in as instances too, and are left out.
+picture = pya.Layout()
+picture.dbu = placed.dbu
+canvas = picture.create_cell("eru")
+die_layer = picture.layer(1, 0)
+partition_layer = picture.layer(2, 0)
+tap_layer = picture.layer(3, 0)
+cell_layer = picture.layer(4, 0)
+
+die = top.bbox()
+canvas.shapes(die_layer).insert(pya.Path([pya.Point(die.left, die.bottom), pya.Point(die.right, die.bottom),
+                                          pya.Point(die.right, die.top), pya.Point(die.left, die.top),
+                                          pya.Point(die.left, die.bottom)], int(1.0 / placed.dbu)))
+counts = {"partitions": 0, "taps": 0, "cells": 0}
+for inst in top.each_inst():
+    name = inst.cell.name
+    box = inst.bbox()
+    if name == "rate_partition":
+        canvas.shapes(partition_layer).insert(box)
+        counts["partitions"] += 1
+    elif name.startswith("TAPCELL"):
+        canvas.shapes(tap_layer).insert(box)
+        counts["taps"] += 1
+    elif "_ASAP7_75t_" in name:
+        canvas.shapes(cell_layer).insert(box)
+        counts["cells"] += 1
+if counts["partitions"] != 8 or counts["cells"] == 0:
+    raise SystemExit(f"unexpected content in the DEF: {counts}")
 
 view = pya.LayoutView()
-view.load_layout(os.path.join(build, "6_placed.def"), options, True)
+view.show_layout(picture, False)
 view.max_hier()
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
 view.set_config("cell-box-visible", "false")
-view.set_config("min-inst-label-size", "100000")
-view.zoom_fit()
 
-palette = ["#c0c0c0", "#4060c0", "#40a040", "#c04040", "#c080c0", "#e0a000", "#00a0a0", "#a06040", "#606060"]
-layers = view.begin_layers()
-index = 0
-while not layers.at_end():
-    layer = layers.current().dup()
-    layer.fill_color = int(palette[index % len(palette)][1:], 16)
+styles = [(die_layer, "#000000", 1), (partition_layer, "#b0b0b0", 0), (tap_layer, "#e0e0e0", 0),
+          (cell_layer, "#2050c0", 0)]
+for index, colour, dither in styles:
+    layer = pya.LayerPropertiesNode()
+    layer.source_layer_index = index
+    layer.fill_color = int(colour[1:], 16)
     layer.frame_color = layer.fill_color
-    layer.dither_pattern = 1
-    view.set_layer_properties(layers, layer)
-    index += 1
-    layers.next()
+    layer.dither_pattern = dither
+    view.insert_layer(view.end_layers(), layer)
+view.zoom_fit()
 
 # 2:1 die, so the picture is twice as wide as it is tall
 output = os.path.join(build, "eru.png")
-view.save_image(output + ".tmp.png", 2000, 1000)
+view.save_image(output + ".tmp.png", 1600, 800)
 os.replace(output + ".tmp.png", output)
-print(f"wrote {output}")
+print(f"wrote {output}: {counts['partitions']} partitions, {counts['cells']} cells, {counts['taps']} taps")

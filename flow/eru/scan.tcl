@@ -20,4 +20,5 @@ if {$left} {
 }
 
 global_connect
+check_unit_supplies
 save_checkpoint $build/4_scan.odb

@@ -50,8 +50,12 @@ set bump_size 16.0
 
 # placement
 set place_density 0.45
+# chains 0 to 31 are the partitions', 32 to 35 the unit's clk chains and 36 its ring chain
 set scan_chains 4
+set core_first_chain 32
 set ring_chain 36
+# a synchronizer's first stage may lie inside a chain, never at its end
+set synchronizer_first_stage {*.stage1$*}
 
 # timing
 set sdc_func constraints/eru/func.sdc

@@ -16,8 +16,8 @@ ERU_PARTITION_VIEWS ?= $(RP_BUILD)/views
 ERU_PARTITION_LEF := $(ERU_PARTITION_VIEWS)/rate_partition.lef
 ERU_PARTITION_LIBS := $(foreach corner,SS TT FF,$(ERU_PARTITION_VIEWS)/rate_partition_$(corner).lib)
 
-# this level runs on 4 threads, whatever the others take
-ERU_THREADS := 4
+# this level runs on 5 threads, whatever the others take
+ERU_THREADS := 5
 ERU_OPENROAD = timeout $(STAGE_TIMEOUT) $(OPENROAD) -no_init -no_splash -threads $(ERU_THREADS) -exit
 ERU_ENV = BUILD_DIR=$(ERU_BUILD) RTL_FILES="$(ERU_RTL)" FLOW_THREADS=$(ERU_THREADS) \
 	PARTITION_LEF=$(ERU_PARTITION_LEF) PARTITION_LIB=$(ERU_PARTITION_VIEWS)/rate_partition_SS.lib
