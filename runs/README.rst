@@ -34,4 +34,13 @@ global and detailed routing, which no run has reached yet.
      - -7.7 (ideal clock)
      - not run
      - not run
-     - 16,606
+     - 16,606 (core)
+   * - `unit placed <unit_placement.rst>`_
+     - eru
+     - detailed placement (partition views from the placed partition)
+     - +31.0 (estimate)
+     - 0
+     - +11.6 (ideal clock)
+     - not run
+     - not run
+     - 167,707 (die)
