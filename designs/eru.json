@@ -76,7 +76,8 @@
       "+test=backpressure",
       "+test=weight_credits",
       "+test=commit_at_start",
-      "+test=ramp"
+      "+test=ramp",
+      "+test=allocation"
     ]
   },
   "spec": "doc/specification.rst",

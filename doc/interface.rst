@@ -197,6 +197,9 @@ back, one cell every four cycles, partition *p + 1* after partition *p*, so
 256 cells (4,096 rates) leave in every 1,024-cycle interval. The stream of
 interval *n* of partition *p* begins about 840 cycles after the interval starts.
 
+``cell_data``, ``cell_first`` and ``cell_last`` carry meaning only while
+``cell_valid`` is high; during a core reset the two flags are 0.
+
 A cell is written into an output FIFO of four cells only when it is complete.
 A cell is written only if the FIFO holds at most nine beats at the start of
 its write cycle (a beat that leaves in that same cycle does not make room);
@@ -314,7 +317,10 @@ read-only or read-to-clear register changes nothing and answers done.
      - nothing at that address; nothing was accessed
 
 The ring master keeps one frame in flight. A frame that arrives while the node
-still holds an earlier one is discarded.
+still holds an earlier one is discarded. The handshake between the ring and
+the core needs no fixed ratio of the two clocks; ``ring_clk`` runs at 10 ns,
+and the testbench also runs it at 4.1 ns to fit more accesses into an
+interval.
 
 Register map
 ~~~~~~~~~~~~

@@ -769,6 +769,8 @@ model.
      - commits and enable changes around a partition's interval start, with cell headers that carry the enables and interval number captured at that start
    * - ``ramp``
      - one busy flow among idle ones reaches the full link within a few intervals while the idle flows hold the floor, and a lone weight-1 flow at 511-byte descriptors gets the whole link
+   * - ``allocation``
+     - every register read back after reset, three full configuration sets written, read back and committed to every link so that every bit of every field decides a capacity, weighted flows covering every weight bit, probe flows at and just below the 7/8 threshold, and every register read as 0 after a core reset
 
 Partition testbench
 ~~~~~~~~~~~~~~~~~~~

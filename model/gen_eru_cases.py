@@ -63,6 +63,7 @@ HOOK_RESET_CORE = 5
 HOOK_RESET_RING = 6
 HOOK_RESET_BOTH = 7
 HOOK_RING_PROTOCOL = 8
+HOOK_CORE_PULSE = 9
 
 # params index of the start cycle of the window that FIGURE rates_per_interval counts
 FIGURE_PARAM = 7
@@ -284,7 +285,7 @@ class VectorTable:
         valid_bits = result.cells[0][4]
         word = valid_bits
         for rates in result.rates:
-            word = (word << 12) | self.add(rates)
+            word = (word << 16) | self.add(rates)
         return word
 
 
@@ -298,10 +299,10 @@ def write_run(name, scenarios, results, alternatives, check):
     qdepth     queue depths {cycle[19:0], link[7:0], depth[15:0]}, held from that cycle on
     windows    checked cell windows {mode[7:0], first key[27:0], last key[27:0]}
     blocks     a line for each partition interval of the windows, in output order:
-               {valid bits[3:0], vector of link 0[11:0], ..., vector of link 3[11:0]}
+               {valid bits[3:0], vector of link 0[15:0], ..., vector of link 3[15:0]}
     vectors    the distinct rate vectors, 128 rates of 16 bits, destination 0 first
     alt        blocks of the other outcome of a commit near an interval start
-               {commit[7:0], first key of the block[27:0], block[51:0]}
+               {commit[7:0], first key of the block[27:0], block[67:0]}
     reference  full cells of the first window (48 bytes, byte 0 first), against which
                the bench checks the cells that it builds from blocks and vectors
     params     magic, test parameters (1 to 7), line counts of the other files (8 to 15)
@@ -337,14 +338,14 @@ def write_run(name, scenarios, results, alternatives, check):
         if first % 32 or last % 32 != 31:
             raise ValueError(f"{name}: a window covers whole partition intervals")
         for block in range(first // 32, last // 32 + 1):
-            lines["blocks"].append(f"{table.block(results[(block // 8, block % 8)]):013x}")
+            lines["blocks"].append(f"{table.block(results[(block // 8, block % 8)]):017x}")
     lines["alt"] = []
     for event, blocks in enumerate(alternatives):
         for (interval, partition), result in sorted(blocks.items()):
-            lines["alt"].append(f"{event:02x}{key(interval, partition):07x}{table.block(result):013x}")
-    lines["alt"].append("f" * 22)
+            lines["alt"].append(f"{event:02x}{key(interval, partition):07x}{table.block(result):017x}")
+    lines["alt"].append("f" * 26)
     lines["vectors"] = table.lines
-    if len(table.lines) >= 4095:
+    if len(table.lines) >= 8191:
         raise ValueError(f"{name}: too many distinct rate vectors")
     # full cells of the first blocks, for the bench to check its own cell builder
     first = windows[0][1]
@@ -508,6 +509,15 @@ def four_cycle_rule(check):
     for cycle in (boundary - 2, boundary, boundary + 1, boundary + 2, boundary + 3):
         scenario.descriptor(cycle, 31, 77, 300)
 
+    # a different number of drops on every other link, one to three cycles after an accepted one
+    others = [link for link in range(m.LINKS) if link not in (0, 6, 7, 13, 31)]
+    for link in others:
+        first = start_cycle(start, link // 4) + 300 + 2 * (link % 4)
+        for index in range(2 + link % 11):
+            cycle = first + 12 * index
+            scenario.descriptor(cycle, link, (11 * link + index) % 128, 40 + link)
+            scenario.descriptor(cycle + 1 + index % 3, link, (11 * link + index + 1) % 128, 90)
+
     last = start + 2
     scenario.expected(last)
     drops = scenario.drops
@@ -520,12 +530,13 @@ def four_cycle_rule(check):
     scenario.ring.wait(counting + 960)
     scenario.ring.add(OP_READ_ADD, address=LINK_DROPS + 7)
     scenario.ring.add(OP_CHECK_SUM, cycle=drops[7], address=LINK_DROPS + 7)
-    for link in (0, 6, 13, 31, 1, 30):
+    for link in [0, 6, 13, 31] + others:
         scenario.ring.read(LINK_DROPS + link, min(drops[link], 255))
     for link in (0, 6):
         scenario.ring.read(LINK_DROPS + link, 0)
     scenario.window(key(start - 1, 0), key(last, 7, 31))
     closing_reads(scenario, last)
+    scenario.hook_us = 8
     return write_run("four_cycle_rule", [scenario], scenario.results, [], check)
 
 
@@ -667,6 +678,244 @@ def commit_at_start(check):
     return write_run("commit_at_start", [scenario], results, alternatives, check)
 
 
+class Timeline:
+    """Rough unit cycle of the ring program, for placing waits and checks."""
+
+    def __init__(self, ring, cycle, access_cycles):
+        self.ring = ring
+        self.cycle = cycle
+        self.access_cycles = access_cycles
+        self.counted = ring.accesses
+
+    def now(self):
+        self.cycle += (self.ring.accesses - self.counted) * self.access_cycles
+        self.counted = self.ring.accesses
+        return self.cycle
+
+    def wait(self, cycle):
+        self.ring.wait(cycle)
+        self.cycle = max(self.now(), cycle)
+
+
+def replace_floor(cfg, floor):
+    return m.LinkConfig(cfg.link_rate, cfg.queue_shift, cfg.min_capacity, cfg.ewma_shift, floor,
+                        cfg.enable)
+
+
+def allocation(check):
+    # the bench runs the ring at 4.1 ns for this run, where an access takes about 75 core cycles
+    access_cycles = 80
+    generator = random.Random(41)
+    # Set A leaves both the link rate and the minimum capacity within reach of the queue
+    # depth. Set B inverts the link rate, queue shift and EWMA shift with a small minimum,
+    # and set D inverts the minimum over a small link rate, so every bit of every field is
+    # seen both ways in a set where it decides the capacity.
+    configs_a = []
+    configs_b = []
+    configs_d = []
+    for link in range(m.LINKS):
+        queue_shift = generator.randint(0, 3)
+        link_rate = generator.randint(0x8000, 0x17FFF)
+        reach = min(0x6000, (0xFFFF >> queue_shift) - 0x800)
+        minimum = link_rate - generator.randint(0x1000, reach)
+        floor = generator.randint(1, 0xFF)
+        cfg = m.LinkConfig(link_rate=link_rate, queue_shift=queue_shift, min_capacity=minimum,
+                           ewma_shift=generator.randint(0, 7), rate_floor=floor,
+                           enable=link % 3 != 1)
+        configs_a.append(cfg)
+        configs_b.append(m.LinkConfig(link_rate=link_rate ^ 0x1FFFF, queue_shift=queue_shift ^ 0xF,
+                                      min_capacity=generator.randint(0x0400, 0x4000),
+                                      ewma_shift=cfg.ewma_shift ^ 0x7, rate_floor=floor ^ 0xFF,
+                                      enable=1 - cfg.enable))
+        configs_d.append(m.LinkConfig(link_rate=generator.randint(0x0400, 0x4000),
+                                      queue_shift=generator.randint(0, 15),
+                                      min_capacity=minimum ^ 0x1FFFF,
+                                      ewma_shift=generator.randint(0, 7),
+                                      rate_floor=generator.randint(1, 0xFF), enable=cfg.enable))
+    high_floor = [generator.randint(1, 0xFE) for _ in range(m.LINKS)]
+    configs_c1 = [replace_floor(cfg, (high << 8) | cfg.rate_floor)
+                  for cfg, high in zip(configs_d, high_floor)]
+    configs_c2 = [replace_floor(cfg, ((high ^ 0xFF) << 8) | cfg.rate_floor)
+                  for cfg, high in zip(configs_d, high_floor)]
+
+    # three weighted flows a link, whose weight codes have every bit set in one of them
+    weights = []
+    for link in range(m.LINKS):
+        dests = generator.sample(range(m.FLOWS), 3)
+        codes = [0, 0, 0]
+        while codes[0] | codes[1] | codes[2] != 0xF:
+            codes = generator.sample(range(1, 16), 3)
+        weights.append(list(zip(dests, codes)))
+
+    scenario = Scenario("allocation", 0, configs_a)
+    ring = scenario.ring
+    timeline = Timeline(ring, POWER_UP_CYCLES // 2, access_cycles)
+    ring.add(OP_START)
+
+    # every shadow, bank enable and credit reads as after reset
+    for link in range(m.LINKS):
+        for index in range(8):
+            ring.read(SHADOW + 8 * link + index, 0)
+    for link in range(m.LINKS):
+        ring.read(COMMIT + link, 0)
+    for p in range(m.PARTITIONS):
+        ring.read(CREDITS + p, 8)
+
+    # set A, all eight registers of every link
+    for link, cfg in enumerate(configs_a):
+        for index, value in enumerate(shadow_bytes(cfg)):
+            ring.write(SHADOW + 8 * link + index, value)
+        scenario.shadows[link] = shadow_bytes(cfg)
+    ring.poll(STATUS, 0x01, 0x01)
+    timeline.cycle = max(timeline.now(), 4 * INTERVAL)
+    for link, cfg in enumerate(configs_a):
+        ring.write(COMMIT + link, cfg.enable)
+    committed = timeline.now()
+
+    # weights, links in an order that spreads each partition's writes over many idle windows
+    for j in range(4):
+        for p in range(m.PARTITIONS):
+            link = 4 * p + j
+            for dest, code in weights[link]:
+                scenario.weight(link, dest, code)
+    setup_end = timeline.now()
+    start = -(-setup_end // INTERVAL) + 1
+    scenario.start = start
+    for link in range(m.LINKS):
+        for dest, code in weights[link]:
+            scenario.weights.append((link, dest, code, start))
+    ring.before(start_cycle(start, 0) + 900)
+
+    # set A read back
+    for link in range(m.LINKS):
+        for index, value in enumerate(shadow_bytes(configs_a[link])):
+            ring.read(SHADOW + 8 * link + index, value)
+
+    # Probe flows: a weight write in the idle window before interval n must not touch the last
+    # and previous rates that decide the limited flag in n. Each link has three idle flows that
+    # are rate-limited once, then send in n - 1 exactly at or just below 7/8 of the smaller of
+    # their two rates, with the smaller one the previous rate for two probes and the last rate
+    # for the third. Destination 127, the last flow that each pass reads, is kept busy.
+    busy = {link: {d for d, _ in weights[link]} | {127} for link in range(m.LINKS)}
+    probes = []
+    first_probe = timeline.now() // INTERVAL + 4
+    for link in range(m.LINKS):
+        free = [d for d in range(m.FLOWS) if d not in busy[link]
+                and d not in [(37 * link + 45 * k) % 128 for k in range(1, 3)]]
+        dests = generator.sample(free, 3)
+        n = first_probe + link
+        p = link // 4
+        timeline.wait(start_cycle(n - 1, p) + 16)
+        for kind, dest in zip(("below", "at", "last"), dests):
+            code = generator.randint(1, 15)
+            scenario.weight(link, dest, code)
+            scenario.weights.append((link, dest, code, n))
+            probes.append((link, dest, n, kind))
+        ring.before(start_cycle(n - 1, p) + 900)
+
+    # set B written and read back, then set D
+    for link, cfg in enumerate(configs_b):
+        for index, value in enumerate(shadow_bytes(cfg)):
+            ring.write(SHADOW + 8 * link + index, value)
+        scenario.shadows[link] = shadow_bytes(cfg)
+    changes = []
+    last = commit_all(scenario, timeline, configs_b, changes)
+    for link in range(m.LINKS):
+        for index, value in enumerate(shadow_bytes(configs_b[link])):
+            ring.read(SHADOW + 8 * link + index, value)
+    for link, cfg in enumerate(configs_d):
+        scenario.write_shadows(link, cfg)
+    last = commit_all(scenario, timeline, configs_d, changes)
+    for link in range(m.LINKS):
+        for index, value in enumerate(shadow_bytes(configs_d[link])):
+            ring.read(SHADOW + 8 * link + index, value)
+
+    # the high byte of the floor set one way and then the other, with no more traffic, because
+    # such floors hide every share
+    quiet = timeline.now() // INTERVAL
+    for configs in (configs_c1, configs_c2):
+        for link, cfg in enumerate(configs):
+            ring.write(SHADOW + 8 * link + 7, cfg.rate_floor >> 8)
+        last = commit_all(scenario, timeline, configs, changes)
+        for link, cfg in enumerate(configs):
+            ring.read(SHADOW + 8 * link + 7, cfg.rate_floor >> 8)
+    last += 1
+    scenario.changes = changes
+
+    # traffic: a few flows a link, each sending now and then, so that most of them are
+    # rate-limited when they send and the share has to be searched for
+    traffic = {(link, n): [] for link in range(m.LINKS) for n in range(start, last + 1)}
+    for n in range(start, quiet + 1):
+        for link in range(m.LINKS):
+            chunks = []
+            plain = [127] + [(37 * link + 45 * k) % 128 for k in range(1, 3)]
+            for dest in [d for d, _ in weights[link]] + plain:
+                if generator.random() < 0.45:
+                    chunks.append((dest, generator.randint(60, 1000)))
+            generator.shuffle(chunks)
+            traffic[(link, n)] = chunks
+    for link, dest, n, kind in probes:
+        traffic[(link, n - 3 if kind == "last" else n - 2)].append((dest, 900))
+    for n in range(start - 1, last + 1):
+        for link in range(m.LINKS):
+            choice = generator.random()
+            if choice < 0.3:
+                depth = 0
+            elif choice < 0.6:
+                depth = generator.randint(0, 0xFFFF)
+            else:
+                depth = generator.randint(0, 0xFFF) << generator.randint(0, 4)
+            scenario.qdepth(link, n, depth)
+
+    # the probe counts follow from the rates that the model gives for n - 1 and n - 2
+    for (link, n), chunks in traffic.items():
+        scenario.fill(link, n, chunks, phase=link % 4)
+    unit = scenario.model()
+    unit.cells(max(n for _, _, n, _ in probes))
+    for link, dest, n, kind in probes:
+        last_rate = unit.results[(n - 1, link // 4)].rates[link % 4][dest]
+        previous_rate = unit.results[(n - 2, link // 4)].rates[link % 4][dest]
+        smaller = min(last_rate, previous_rate)
+        if (kind == "last") != (last_rate < previous_rate):
+            raise ValueError(f"allocation: probe {dest} of link {link} has the wrong smaller rate")
+        threshold = -(-7 * smaller // 4)
+        traffic[(link, n - 1)].append((dest, threshold if kind == "at" else threshold - 1))
+    scenario.descriptors = []
+    for (link, n), chunks in traffic.items():
+        scenario.fill(link, n, chunks, phase=link % 4)
+
+    scenario.window(key(start - 1, 0), key(last, 7, 31))
+    closing_reads(scenario, last)
+    for link in range(m.LINKS):
+        ring.read(LINK_DROPS + link, 0)
+    for p in range(m.PARTITIONS):
+        ring.read(CREDITS + p, 8)
+
+    # a core reset clears every shadow and bank enable that the run has set
+    ring.hook(HOOK_CORE_PULSE)
+    ring.poll(STATUS, 0x00, 0x00)
+    for link in range(m.LINKS):
+        for index in range(8):
+            ring.read(SHADOW + 8 * link + index, 0)
+        ring.read(COMMIT + link, 0)
+    scenario.hook_us = 40
+    scenario.expected(last)
+    return write_run("allocation", [scenario], scenario.results, [], check)
+
+
+def commit_all(scenario, timeline, configs, changes):
+    """Commits every link, partitions 0 to 3 for one interval and 4 to 7 for the next."""
+    first = timeline.now() // INTERVAL + 2
+    for p in range(m.PARTITIONS):
+        interval = first + p // 4
+        timeline.wait(start_cycle(interval - 1, p) + 16)
+        for link in range(4 * p, 4 * p + 4):
+            scenario.ring.write(COMMIT + link, configs[link].enable)
+            changes.append((link, configs[link], interval))
+        scenario.ring.before(start_cycle(interval, p) - 64)
+    return first + 1
+
+
 def power_cycle(check):
     configs = [m.LinkConfig()] * m.LINKS
     for link in (1, 14, 25):
@@ -781,7 +1030,7 @@ def reset_both(check):
 
 
 RUNS = [workload, ramp, four_cycle_rule, backpressure, weight_credits, commit_at_start,
-        power_cycle, reset_core, reset_ring, reset_both]
+        power_cycle, reset_core, reset_ring, reset_both, allocation]
 
 
 def main():

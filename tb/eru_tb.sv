@@ -5,11 +5,11 @@ module eru_tb;
 
     // run files
     localparam int DESC_MAX   = 32768;
-    localparam int QDEPTH_MAX = 1024;
-    localparam int RING_MAX   = 2048;
+    localparam int QDEPTH_MAX = 8192;
+    localparam int RING_MAX   = 4096;
     localparam int WINDOW_MAX = 16;
-    localparam int BLOCK_MAX  = 1024;
-    localparam int VECTOR_MAX = 4096;
+    localparam int BLOCK_MAX  = 2048;
+    localparam int VECTOR_MAX = 8192;
     localparam int ALT_MAX    = 512;
     localparam int REF_MAX    = 32;
     localparam int PARAM_MAX  = 17;
@@ -38,6 +38,7 @@ module eru_tb;
     localparam int HOOK_RESET_RING    = 6;
     localparam int HOOK_RESET_BOTH    = 7;
     localparam int HOOK_RING_PROTOCOL = 8;
+    localparam int HOOK_CORE_PULSE    = 9;
 
     localparam int EXACT  = 0;
     localparam int PREFIX = 1;
@@ -60,6 +61,7 @@ module eru_tb;
     localparam logic [11:0] REG_CREDITS       = 12'h010;
     localparam logic [11:0] REG_LINK_DROPS    = 12'h020;
     localparam logic [11:0] REG_SHADOW        = 12'h100;
+    localparam logic [11:0] REG_COMMIT        = 12'h200;
 
     localparam int RING_TIMEOUT = 400;
 
@@ -83,8 +85,10 @@ module eru_tb;
     initial begin
         string name;
         // nine weight writes must fit between two idle windows of a partition, which one
-        // frame in flight at 10 ns cannot do, so that run takes a faster ring clock
-        if ($value$plusargs("test=%s", name) && name == "weight_credits") ring_ns = 4.1;
+        // frame in flight at 10 ns cannot do, so that run takes a faster ring clock; so does
+        // the allocation run, which reads every register back several times
+        if ($value$plusargs("test=%s", name) && (name == "weight_credits" || name == "allocation"))
+            ring_ns = 4.1;
         void'($value$plusargs("ring_ns=%f", ring_ns));
         ring_half = 2.0 * $floor(ring_ns * 250.0 + 0.5) / 1000.0;
         #0.371;
@@ -156,9 +160,9 @@ module eru_tb;
     logic [43:0]   qdepth_mem [0:QDEPTH_MAX-1];
     logic [63:0]   ring_mem   [0:RING_MAX-1];
     logic [63:0]   window_mem [0:WINDOW_MAX-1];
-    logic [51:0]   block_mem  [0:BLOCK_MAX-1];
+    logic [67:0]   block_mem  [0:BLOCK_MAX-1];
     logic [2047:0] vector_mem [0:VECTOR_MAX-1];
-    logic [87:0]   alt_mem    [0:ALT_MAX-1];
+    logic [103:0]  alt_mem    [0:ALT_MAX-1];
     logic [383:0]  ref_mem    [0:REF_MAX-1];
     logic [31:0]   param_mem  [0:PARAM_MAX-1];
 
@@ -172,7 +176,7 @@ module eru_tb;
     int block_count = 0;
 
     int          alt_event [BLOCK_MAX];
-    logic [51:0] alt_block [BLOCK_MAX];
+    logic [67:0] alt_block [BLOCK_MAX];
     bit          maybe_main [ALT_MAX];
     bit          maybe_alt  [ALT_MAX];
     int          alt_events = 0;
@@ -273,7 +277,7 @@ module eru_tb;
     endfunction
 
     function automatic logic [383:0] build_cell(input int interval, input int partition,
-                                                 input int group, input logic [51:0] block);
+                                                 input int group, input logic [67:0] block);
         logic [383:0] word;
         logic [15:0]  rate;
         logic [31:0]  crc;
@@ -282,9 +286,9 @@ module eru_tb;
         word[383 -: 8] = 8'(partition);
         word[375 -: 8] = 8'(group);
         word[367 -: 16] = 16'(interval);
-        word[351 -: 8] = {4'h0, block[51:48]};
+        word[351 -: 8] = {4'h0, block[67:64]};
         for (int j = 0; j < 4; j++) begin
-            vector = int'(block[47 - 12 * j -: 12]);
+            vector = int'(block[63 - 16 * j -: 16]);
             for (int d = 0; d < 4; d++) begin
                 rate = vector_mem[vector][2047 - 16 * (4 * group + d) -: 16];
                 word[383 - 8 * (12 + 8 * d + 2 * j) -: 16] = rate;
@@ -406,6 +410,10 @@ module eru_tb;
         if (core_reset_done) begin
             if (reset_edges >= 4 && cell_valid === 1'b1)
                 fail($sformatf("cell_valid high at the %0d-th clk edge of the core reset", reset_edges));
+            // the reset clears the framing outputs too, even where a cell ended just before it
+            if (reset_edges >= 4 && (cell_first !== 1'b0 || cell_last !== 1'b0))
+                fail($sformatf("cell_first %b and cell_last %b at the %0d-th clk edge of the core reset",
+                               cell_first, cell_last, reset_edges));
             if (rst_n !== 1'b1) begin
                 beat_index = 0;
             end else if (cell_valid === 1'b1 && cell_ready) begin
@@ -794,7 +802,11 @@ module eru_tb;
         bit got;
 
         wait_running();
-        ring_write(REG_SHADOW + 12'h010, 8'h11);
+        // every shadow field of link 2, each with its own value, and its bank must read 0
+        // after the resets; the run never commits link 2 again
+        for (int field = 7; field >= 0; field--)
+            ring_write(REG_SHADOW + 12'h010 + 12'(field), 8'(8'h11 * (field + 1)));
+        ring_write(REG_COMMIT + 12'd2, 8'h01);
         background_links = 32'h0000_00FF;
         background_min = 4;
         background_max = 9;
@@ -829,8 +841,10 @@ module eru_tb;
         ring_poll(REG_STATUS, 8'h01, 8'h01, first_status);
         if (first_status[1:0] != 2'b00 || first_status[3:2] == 2'b00)
             fail($sformatf("STATUS read %02h right after the core reset", first_status));
-        ring_expect(1'b0, REG_SHADOW + 12'h010, 8'h00, ST_DONE, 8'h00, 8'hFF, "shadow after the reset");
-        ring_expect(1'b0, REG_SHADOW + 12'h012, 8'h00, ST_DONE, 8'h00, 8'hFF, "write in flight at the reset");
+        for (int field = 0; field < 8; field++)
+            ring_expect(1'b0, REG_SHADOW + 12'h010 + 12'(field), 8'h00, ST_DONE, 8'h00, 8'hFF,
+                        field == 2 ? "write in flight at the reset" : "shadow after the reset");
+        ring_expect(1'b0, REG_COMMIT + 12'd2, 8'h00, ST_DONE, 8'h00, 8'hFF, "bank enable after the reset");
 
         // a minimum reset, then a ring write and two close descriptors in the first cycles after it
         frame[2] = 8'h13;
@@ -1182,6 +1196,7 @@ module eru_tb;
             HOOK_RESET_RING:    hook_reset_ring();
             HOOK_RESET_BOTH:    hook_reset_both();
             HOOK_RING_PROTOCOL: hook_ring_protocol();
+            HOOK_CORE_PULSE:    pulse_core_reset(4);
             default:            fail($sformatf("unknown hook %0d", code));
         endcase
         $display("hook %0d ran from unit cycle %0d for %0d clk cycles", code, from, edge_count - from_edge);
@@ -1270,7 +1285,7 @@ module eru_tb;
     task automatic load_files();
         int   count;
         int   block;
-        logic [51:0] alt_entry;
+        logic [67:0] alt_entry;
         longint alt_key;
         logic [383:0] built;
 
@@ -1320,12 +1335,12 @@ module eru_tb;
         for (int i = 0; i < BLOCK_MAX; i++) alt_event[i] = -1;
         count = int'(param_mem[14]);
         for (int i = 0; i < count; i++) begin
-            alt_key = longint'(alt_mem[i][79:52]);
-            alt_entry = alt_mem[i][51:0];
+            alt_key = longint'(alt_mem[i][95:68]);
+            alt_entry = alt_mem[i][67:0];
             block = window_of(alt_key);
             if (block < 0) fail("alternative block outside the windows");
             block = block_index(block, alt_key);
-            alt_event[block] = int'(alt_mem[i][87:80]);
+            alt_event[block] = int'(alt_mem[i][103:96]);
             alt_block[block] = alt_entry;
             if (alt_event[block] + 1 > alt_events) alt_events = alt_event[block] + 1;
         end

@@ -8,7 +8,7 @@ icg_model=$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_2201
 period_ns=1.2047
 runs=("+test=workload" "+test=reset_core" "+test=reset_ring" "+test=reset_both"
       "+test=reset_both +seed=7" "+test=power_cycle" "+test=four_cycle_rule" "+test=backpressure"
-      "+test=weight_credits" "+test=commit_at_start" "+test=ramp")
+      "+test=weight_credits" "+test=commit_at_start" "+test=ramp" "+test=allocation")
 
 if [ $# -gt 0 ]; then
     runs=()
