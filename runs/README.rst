@@ -1,7 +1,9 @@
 Run records
 ===========
 
-Each row is one run that reached the named stage. Slack is at SS unless noted,
+The function runs (benches, coverage, mutants) are recorded in
+`benches <benches.rst>`_. Each row below is one run that reached the named
+stage. Slack is at SS unless noted,
 in ps; area is the core area in um2. Overflow and DRC counts exist only after
 global and detailed routing, which no run has reached yet.
 
