@@ -16,10 +16,12 @@ set_dont_use $dont_use
 
 # Repair once more: the scan nets were stitched after the last repair, and the long ones need
 # buffers and some setup repair.
+# Buffer removal stays off, because on the 530 um scan wires from partitions 3 and 7 it took
+# out repeaters that no later move put back.
 estimate_parasitics -placement
 repair_design
 estimate_parasitics -placement
-repair_timing -setup -skip_pin_swap
+repair_timing -setup -skip_pin_swap -skip_buffer_removal
 detailed_placement
 optimize_mirroring
 utl::teeStringBegin
@@ -48,6 +50,10 @@ report_timing_summary $reports/6_placed_timing.txt
 report_checks -path_delay max -group_path_count 20 -format full_clock_expanded > $reports/6_placed_paths.txt
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > $reports/6_placed_hold_paths.txt
 report_worst_paths $reports/6_placed_worst_paths.txt 20
+report_scan_ports $reports/6_placed_scan_ports.txt
+report_checks -path_delay max -through [get_ports {scan_in[*] scan_out[*]}] -group_path_count 10 \
+    -format full_clock_expanded -fields {slew cap fanout} > $reports/6_placed_scan_paths.txt
+report_unit_chains $reports/6_placed_chains.txt
 
 # cell count and Vt mix of the unit's own logic
 set counts {L 0 R 0 SL 0}

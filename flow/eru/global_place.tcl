@@ -29,7 +29,7 @@ estimate_parasitics -placement
 check_constraints $reports/5_global_place_check_setup.txt
 report_timing_summary $reports/5_global_place_timing.txt
 
-# Scan chains by location, one clock domain each
+# Scan chains by location, one clock domain each, as loops from the west end
 # They are stitched last, because the timer does not follow these odb edits in the same
 # session; the next stage reads them afresh.
 set domain_flops [dict create clk {} ring_clk {}]
@@ -44,10 +44,9 @@ set core_chains {}
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
     lappend core_chains [expr {$core_first_chain + $chain}]
 }
-set lengths [scan_stitch_flops [dict get $domain_flops clk] $core_chains scan_in scan_out 5.0 \
-    $buffer_cell $synchronizer_first_stage]
-lappend lengths {*}[scan_stitch_flops [dict get $domain_flops ring_clk] [list $ring_chain] scan_in scan_out 5.0 \
-    $buffer_cell $synchronizer_first_stage]
+set lengths [stitch_unit_chains [dict get $domain_flops clk] $core_chains 5.0 $buffer_cell $synchronizer_first_stage]
+lappend lengths {*}[stitch_unit_chains [dict get $domain_flops ring_clk] [list $ring_chain] 5.0 $buffer_cell \
+    $synchronizer_first_stage]
 puts "scan chains $core_first_chain to $ring_chain stitched, lengths $lengths"
 check_unit_chains
 

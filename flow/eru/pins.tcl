@@ -93,36 +93,35 @@ proc bus_bits {name width} {
 set spine_centre [expr {$margin_y + $height + $spine / 2.0}]
 set pitch $edge_pin_pitch
 
-# Scan ports go to the edge nearer their chain: the partitions of the west and east halves,
-# and the unit's chains by the quarter of the flops that they take (32 and 33 west, 34 and 35
-# east, the ring chain west with the ring node).
-set west_scan {}
-set east_scan {}
-for {set bit 0} {$bit < 37} {incr bit} {
-    set partition [expr {$bit / 4}]
-    if {$bit < 32} {
-        set on_east [expr {$partition % 4 >= 2}]
-    } else {
-        set on_east [expr {$bit == 34 || $bit == 35}]
-    }
-    if {$on_east} {
-        lappend east_scan "scan_in\[$bit\]" "scan_out\[$bit\]"
-    } else {
-        lappend west_scan "scan_in\[$bit\]" "scan_out\[$bit\]"
-    }
-}
-
-# Control cells and the east scan ports on the east edge, centred on the spine
-set east [concat {cell_valid cell_ready cell_first cell_last} [bus_bits cell_data 128] $east_scan]
+# Control cells on the east edge, centred on the spine
+set east [concat {cell_valid cell_ready cell_first cell_last} [bus_bits cell_data 128]]
 array set east_used {}
 place_column $east $pin_layer_hor m4_y east_used [expr {$spine_centre - [llength $east] * $pitch / 2.0}] $pitch $die_right
 
-# West edge: clock and reset at the south corner, then ring, power and test in the spine
+# Scan ports in pairs, with each row's partition chains at its own end of the column
+proc scan_pairs {bits} {
+    set names {}
+    foreach bit $bits {
+        lappend names "scan_in\[$bit\]" "scan_out\[$bit\]"
+    }
+    return $names
+}
+set south_scan {}
+set north_scan {}
+for {set bit 31} {$bit >= 16} {incr bit -1} { lappend south_scan $bit }
+for {set bit 15} {$bit >= 0} {incr bit -1} { lappend north_scan $bit }
+
+# West edge: clock and reset at the south corner, then ring, power and test across the spine
 array set west_used {}
 place_column {clk rst_n} $pin_layer_hor m4_y west_used 2.0 1.0 0
-set west [concat {ring_clk ring_rst_n} [bus_bits ring_in_data 8] ring_in_frame [bus_bits ring_out_data 8] \
-    ring_out_frame power_down_req power_down_ack power_good test_mode scan_en $west_scan]
-place_column $west $pin_layer_hor m4_y west_used [expr {$spine_centre - [llength $west] * $pitch / 2.0}] $pitch 0
+set west [concat [scan_pairs $south_scan] {ring_clk ring_rst_n} [bus_bits ring_in_data 8] ring_in_frame \
+    [bus_bits ring_out_data 8] ring_out_frame power_down_req power_down_ack power_good test_mode scan_en \
+    [scan_pairs {32 33 34 35 36}] [scan_pairs $north_scan]]
+
+# The column takes 90% of the spine height, never less than the edge pitch.
+set west_pitch [expr {max($pitch, 0.9 * $spine / [llength $west])}]
+place_column $west $pin_layer_hor m4_y west_used [expr {$spine_centre - ([llength $west] - 1) * $west_pitch / 2.0}] \
+    $west_pitch 0
 
 # Every port must have been placed by now
 set unplaced {}

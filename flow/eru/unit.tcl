@@ -109,6 +109,166 @@ proc check_unit_chains {} {
     return $lengths
 }
 
+# The unit's chains run as loops from the west end, where their ports are. The flops of one
+# clock, sorted from south to north, are split into equal chains, and each chain into a southern
+# band that is walked east and a northern band that is walked back west, in columns of the given
+# width. No chain ends on a flop that matches last_pattern (a synchronizer's first stage, which
+# must not drive a port), so such a flop trades places with the nearest one before it.
+proc stitch_unit_chains {flops numbers column buffer_cell last_pattern} {
+    set located {}
+    foreach inst $flops {
+        lassign [$inst getLocation] x y
+        lappend located [list $x $y $inst]
+    }
+    set located [lsort -integer -index 1 $located]
+    set total [llength $located]
+    set chains [llength $numbers]
+    if {$total < 2 * $chains} {
+        fail "only $total scan flops for $chains chains"
+    }
+    set lengths {}
+    for {set index 0} {$index < $chains} {incr index} {
+        set chain [lindex $numbers $index]
+        set members [lrange $located [expr {$index * $total / $chains}] [expr {($index + 1) * $total / $chains - 1}]]
+        set half [expr {[llength $members] / 2}]
+        set order [concat [walk_band [lrange $members 0 $half-1] $column 1] \
+            [walk_band [lrange $members $half end] $column -1]]
+
+        set end [expr {[llength $order] - 1}]
+        set swap $end
+        while {$swap >= 0 && [string match $last_pattern [[lindex $order $swap] getName]]} {
+            incr swap -1
+        }
+        if {$swap < 0} {
+            fail "every flop of chain $chain matches $last_pattern"
+        }
+        if {$swap != $end} {
+            set moved [lindex $order $swap]
+            set order [lreplace $order $swap $swap [lindex $order $end]]
+            set order [lreplace $order $end $end $moved]
+        }
+
+        connect_unit_chain $chain $order $buffer_cell
+        lappend lengths [llength $order]
+    }
+    return $lengths
+}
+
+# The instances of a band ({x y inst} each, in dbu) in walking order, east (direction 1) or west (-1)
+proc walk_band {located column direction} {
+    set width [dbu $column]
+    set keyed {}
+    foreach entry $located {
+        lassign $entry x y inst
+        set index [expr {$x / $width}]
+        lappend keyed [list [expr {$direction * $index}] [expr {$index % 2 ? -$y : $y}] $inst]
+    }
+    set keyed [lsort -integer -index 1 $keyed]
+    set keyed [lsort -integer -index 0 $keyed]
+    return [lmap entry $keyed { lindex $entry 2 }]
+}
+
+# Chain wiring from scan_in to scan_out through the flops in order
+proc connect_unit_chain {chain order buffer_cell} {
+    set block [ord::get_db_block]
+    set in_port [$block findBTerm "scan_in\[$chain\]"]
+    set out_port [$block findBTerm "scan_out\[$chain\]"]
+    if {$in_port eq "NULL" || $out_port eq "NULL"} {
+        fail "no port for scan chain $chain"
+    }
+    set master [[ord::get_db] findMaster $buffer_cell]
+
+    # The scan input gets the port buffer that buffer_ports left out, since the port had no
+    # load then. Without it the ring chain's first flop, right at the pin, misses hold.
+    set in_net [odb::dbNet_create $block "scan_in_chain_$chain"]
+    set buffer [odb::dbInst_create $block $master "scan_in_buffer_$chain"]
+    [$buffer findITerm A] connect [$in_port getNet]
+    [$buffer findITerm Y] connect $in_net
+    set pin_box [[lindex [$in_port getBPins] 0] getBBox]
+    set core [$block getCoreArea]
+    set x [expr {min(max([$pin_box xMin], [$core xMin]), [$core xMax] - [$master getWidth])}]
+    set y [expr {min(max([$pin_box yMin], [$core yMin]), [$core yMax] - [$master getHeight])}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set previous $in_net
+    foreach inst $order {
+        set si [$inst findITerm SI]
+        $si disconnect
+        $si connect $previous
+        set previous [[$inst findITerm QN] getNet]
+    }
+
+    # A buffer beside the last flop drives the scan output on a net of its own. The old net,
+    # the tie cell's constant through a port buffer, goes with whatever only it used.
+    set old [$out_port getNet]
+    set out_net [odb::dbNet_create $block "scan_out_chain_$chain"]
+    $out_port disconnect
+    $out_port connect $out_net
+    set buffer [odb::dbInst_create $block $master "scan_out_buffer_$chain"]
+    [$buffer findITerm A] connect $previous
+    [$buffer findITerm Y] connect $out_net
+    $buffer setLocation {*}[[lindex $order end] getLocation]
+    $buffer setPlacementStatus PLACED
+    if {$old ne "NULL"} {
+        scan_remove_unloaded $old
+    }
+}
+
+# Length and end flops of each of the unit's chains
+proc report_unit_chains {report} {
+    global core_first_chain ring_chain
+    set file [open $report w]
+    puts $file [format "%-6s %-9s %6s  %-18s %s" "chain" "clock" "flops" "first flop (um)" "last flop (um)"]
+    for {set chain $core_first_chain} {$chain <= $ring_chain} {incr chain} {
+        set members [scan_chain_members $chain scan_in]
+        set ends {}
+        foreach inst [list [lindex $members 0] [lindex $members end]] {
+            lassign [$inst getLocation] x y
+            lappend ends [format "%.1f, %.1f" [um $x] [um $y]]
+        }
+        puts $file [format "%-6d %-9s %6d  %-18s %s" $chain [flop_clock_port [lindex $members 0]] [llength $members] {*}$ends]
+    }
+    close $file
+    puts [exec cat $report]
+}
+
+# Worst setup and hold slack through every scan port, with the setup path's other end
+proc report_scan_ports {report} {
+    set file [open $report w]
+    puts $file [format "%-14s %11s %10s  %s" "port" "setup (ps)" "hold (ps)" "other end of the setup path"]
+    set missing {}
+    foreach direction {scan_in scan_out} {
+        for {set bit 0} {$bit < 37} {incr bit} {
+            set port [get_ports "$direction\[$bit\]"]
+            # Read each search's result before the next one, which frees it.
+            set setup [find_timing_paths -path_delay max -through $port -group_path_count 1]
+            if {![llength $setup]} {
+                lappend missing "$direction\[$bit\]"
+                continue
+            }
+            set path_end [lindex $setup 0]
+            set setup_slack [sta::time_sta_ui [$path_end slack]]
+            if {$direction eq "scan_in"} {
+                set other [get_full_name [[$path_end vertex] pin]]
+            } else {
+                set other [get_full_name [[[$path_end path] start_path] pin]]
+            }
+            set hold [find_timing_paths -path_delay min -through $port -group_path_count 1]
+            if {![llength $hold]} {
+                lappend missing "$direction\[$bit\]"
+                continue
+            }
+            puts $file [format "%-14s %11.1f %10.1f  %s" "$direction\[$bit\]" $setup_slack \
+                [sta::time_sta_ui [[lindex $hold 0] slack]] $other]
+        }
+    }
+    close $file
+    if {[llength $missing]} {
+        fail "no timed path through [join $missing {, }]"
+    }
+    puts [exec cat $report]
+}
+
 # Partition supply pins on VDD_RE and VSS, every other cell's on VDD_AON and VSS
 proc check_unit_supplies {} {
     global partition_cell partition_power_pin partition_ground_pin switched_net ground_net always_on_net
