@@ -40,7 +40,7 @@ global and detailed routing, which no run has reached yet.
    * - `unit placed <unit_placement.rst>`_
      - eru
      - detailed placement (partition views from the placed partition)
-     - +31.0 (estimate)
+     - +3.5 (estimate)
      - 0
      - +11.6 (ideal clock)
      - not run

@@ -83,3 +83,8 @@ Hold is reported with ideal clocks and is repaired after the clock tree.
 
 What was not run: clock tree, routing, parasitics from extraction, and the
 fast corner.
+
+The timing views written from this run first carried the untreed clock nets'
+raw delay as their clock tree path (2,084.6 ps at SS) against arcs that count
+from an ideal clock; the views stage now writes a clock tree path of 0 until
+the routed partition replaces it (see the unit's placement record).

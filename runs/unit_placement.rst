@@ -1,14 +1,16 @@
 Unit placed at the slow corner
 ==============================
 
-Run: ``make eru`` at commit b938858 (synthesis through detailed placement and
-picture), 5 threads, about 5 minutes from the floorplan on. The eight
+Runs: ``make eru`` at commit b938858, then again with every scan port on the
+west edge and the corrected partition views (commit 08c1430), 5 threads, about 5 minutes from synthesis to the picture. The eight
 partitions are the placed partition's abstract and its SS timing model,
 written in a session of their own without a driving cell, so every figure at
 this level is an estimate: the partition is placed, not routed, and its
 clock is ideal. Timing is at SS with ideal clocks, 36 ps setup uncertainty and
 5% derates; scan flops are in and the unit's own chains are stitched (32 to 35
-on ``clk``, 1,715 or 1,716 flops each; 36 on ``ring_clk``, 74 flops).
+on ``clk``, 1,715 or 1,716 flops each; 36 on ``ring_clk``, 74 flops). Each
+chain walks east through its southern half and back west through its northern
+half, so both of its ends lie near the west edge.
 
 .. image:: images/eru_placed.png
    :width: 600
@@ -69,24 +71,41 @@ regions it converges, and legalization moves cells by 0.1 um on average
      - +31.0
      - 0
      - +11.6
+   * - detailed placement, scan pins west, corrected partition view
+     - +3.5
+     - 0
+     - +11.6
 
-The worst paths all start at the ring node's access address and end in its
-reply data (17 levels, about 7 of them buffers) or in the register file's
-shadows (13 levels):
+In the first placed run the worst paths all started at the ring node's
+access address and ended in its reply data (17 levels, about 7 of them
+buffers) or in the register file's shadows (13 levels), at +31.0 ps.
+
+That run had moved the scan pins of partitions 2, 3, 6 and 7 and of the
+unit's chains 34 and 35 to the east edge, because with every scan pin on the
+west edge chain 35's ``scan_out`` missed its functional-mode output budget by
+595 ps. The specification puts the test ports on the west edge. The second
+run puts them all back there and ends every unit chain near the west edge.
+
+It also showed that the partition's SS view was wrong: ``write_timing_model``
+gave the untreed clock nets' raw delay as the clock tree path (2,084.6 ps
+rise, 1,583.2 ps fall), while the arcs count from an ideal clock, so the unit
+saw every partition arc about 2 ns early and missed nothing. With the view
+written with a clock tree path of 0 (``flow/rate_partition/views.tcl``), the
+scan outputs of partitions 3 and 7 across the 530 um to the west edge came
+out at -113.3 ps (TNS -659.5 ps). Repair then closed them once
+``repair_timing`` no longer removed the repeaters on those wires
+(``-skip_buffer_removal``):
 
 .. code-block:: text
 
-   path slack (ps) levels  startpoint                               endpoint
-   1          31.0     17  u_ring_node.access_address[8]$_DFFE_PP_/QN   u_ring_node.reply_data[7]$_DFFE_PP_/D
-   4          63.9     13  u_ring_node.access_address[8]$_DFFE_PP_/QN   u_register_file.shadow_rate_floor[21][8]$_SDFFCE_PN0P_/D
+   path slack (ps) levels  startpoint                    endpoint
+   1           3.5      5  u_partition_3/scan_out[1]     scan_out[13]
+   4           7.9      6  scan_in[12]                   u_partition_3/scan_in[0]
+   9          16.8      6  scan_in[28]                   u_partition_7/scan_in[0]
 
-The unit's own logic is 29,830 cells after placement (29,272 after
+The unit's own logic is 30,031 cells after placement (29,272 after
 synthesis) against the planned 17,000, with 7.0% SLVT.
 
-Open after this run: the scan pins of partitions 2, 3, 6 and 7 and of the
-unit's chains 34 and 35 were moved to the east edge, because with every scan
-pin on the west edge chain 35's ``scan_out`` missed its functional-mode
-output budget by 595 ps. The specification puts the test ports on the west
-edge, so this stays open until the chains end near the west edge or get a
-retiming register there. Not run: clock tree, routing, IR drop, DRC of the
-grid vias (M7 to M8 at the default cut pitch).
+Not run: clock tree, routing, IR drop, DRC of the grid vias (M7 to M8 at
+the default cut pitch). The partition views are still from a placed, untreed
+partition, so the boundary paths are estimates.
