@@ -66,3 +66,12 @@ Not tested from the ports: the saturation of ``WEIGHT_ERRORS`` at 255, a
 credit return in the cycle of an accepted write, a guaranteed collision of a
 counter increment with its read-to-clear, and the 16-bit interval number's
 wrap (67 million cycles).
+
+Limits of the review fixes seen in the benches
+----------------------------------------------
+
+The 5/4 demand margin (review row S2) keeps a steady flow below the 7/8
+threshold only once its smoothed demand has passed about 70% of its count
+(5/4 of 70% is 7/8). While the demand ramps up, the flow still swings between
+limited and unlimited: with an EWMA shift of 1 this lasts five intervals in
+``steady_demand``, so that run checks the rates from interval 6 on.
