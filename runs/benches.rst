@@ -71,7 +71,8 @@ Limits of the review fixes seen in the benches
 ----------------------------------------------
 
 The 5/4 demand margin (review row S2) keeps a steady flow below the 7/8
-threshold only once its smoothed demand has passed about 70% of its count
-(5/4 of 70% is 7/8). While the demand ramps up, the flow still swings between
+threshold only once its smoothed demand has passed about 91% of its count
+(the rate is 5/4 of the demand, and the count stays below 7/8 of that rate
+only while the demand exceeds 4/5 x 8/7 = 0.914 of the count). While the demand ramps up, the flow still swings between
 limited and unlimited: with an EWMA shift of 1 this lasts five intervals in
 ``steady_demand``, so that run checks the rates from interval 6 on.
