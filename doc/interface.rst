@@ -507,6 +507,37 @@ during those two ring cycles. No port accepts a
 transfer while the logic behind it is in reset: descriptors are ignored, the
 ring answers busy or discards frames, and ``cell_valid`` is low.
 
+Scan chains
+-----------
+
+Scan uses mux-D flops (SDFH) with ``scan_en`` as the shift enable, and shift
+runs ``clk`` and ``ring_clk`` at 10 ns with ``test_mode`` high. The kit's scan
+flop has only an inverted output and each chain takes its next flop's data
+from it, so a pattern inverts at every flop: a bit shifted in at ``scan_in``
+leaves ``scan_out`` after N shifts inverted N times, where N is the chain's
+length. The chains are stitched by location after placement, so their order
+and lengths follow the layout and are given by the placement run records, not
+here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - chains
+     - clock
+     - flops
+   * - ``4p`` to ``4p+3``
+     - ``clk``
+     - the four chains of partition *p*, about a quarter of its flops each
+   * - 32 to 35
+     - ``clk``
+     - the unit's own ``clk`` flops, in four chains that start and end near the west edge
+   * - 36
+     - ``ring_clk``
+     - the unit's ``ring_clk`` flops
+
+No chain crosses a clock domain or ends on a synchronizer's first stage.
+
 Partition ports
 ---------------
 
