@@ -5,14 +5,21 @@ OWN_OUT := build/own_checks
 
 .PHONY: signoff signoff-rate_partition signoff-eru own-checks check-power-sources
 
-# The partition's run must be on record before the unit's, whose levels check reads it.
+# Every part runs even when an earlier one fails, so that one run shows every miss; the
+# partition's run must be on record before the unit's, whose levels check reads it.
+# Each part leaves its exit status, and the signoff target fails on any nonzero one.
 signoff: signoff-eru own-checks
+	@cat $(SIGNOFF_OUT)/*.status $(OWN_OUT)/status
+	@! grep -qv '^0 ' $(SIGNOFF_OUT)/*.status $(OWN_OUT)/status
 
 signoff-rate_partition: rate_partition
-	$(SIGNOFF) run signoff/rate_partition.toml --out $(SIGNOFF_OUT)/rate_partition -j $(THREADS)
+	@mkdir -p $(SIGNOFF_OUT)
+	$(SIGNOFF) run signoff/rate_partition.toml --out $(SIGNOFF_OUT)/rate_partition -j $(THREADS); \
+		echo "$$? rate_partition" > $(SIGNOFF_OUT)/rate_partition.status
 
 signoff-eru: signoff-rate_partition eru check-power-sources
-	$(SIGNOFF) run signoff/eru.toml --out $(SIGNOFF_OUT)/eru -j $(ERU_THREADS)
+	$(SIGNOFF) run signoff/eru.toml --out $(SIGNOFF_OUT)/eru -j $(ERU_THREADS); \
+		echo "$$? eru" > $(SIGNOFF_OUT)/eru.status
 
 # The committed feed points are the ones that the bump stage wrote for this floorplan.
 check-power-sources: $(ERU_BUILD)/3_pdn.odb
@@ -50,4 +57,4 @@ own-checks: $(RP_BUILD)/final.odb $(ERU_BUILD)/final.odb
 		if env $$command > $(OWN_OUT)/$$name.log 2>&1; then result=PASS; else result=FAIL; failed=1; fi; \
 		echo "$$result $$name" | tee -a $(OWN_OUT)/summary.txt; \
 	done; \
-	exit $$failed
+	echo "$$failed own-checks" > $(OWN_OUT)/status
