@@ -13,6 +13,7 @@ lef_files = os.environ["LEF_FILES"].split()
 cell_gds = os.environ["CELL_GDS"].split()
 block_gds = os.environ.get("BLOCK_GDS", "").split()
 allow_empty = re.compile(os.environ.get("ALLOW_EMPTY", "^$"))
+pin_cells = re.compile(os.environ.get("PIN_CELLS", "^$"))
 
 for name in [tech_file, def_file] + lef_files + cell_gds + block_gds:
     if not os.path.exists(name):
@@ -45,6 +46,49 @@ block_options = pya.LoadLayoutOptions()
 block_options.cell_conflict_resolution = pya.LoadLayoutOptions.CellConflictResolution.OverwriteCell
 for name in block_gds:
     layout.read(name, block_options)
+
+# A macro without a GDS of its own gets its LEF pins drawn, as the sign-off deck reads a black
+# box at the level that holds it. Left empty, it loses them in every level above, where the
+# vias onto its supply pins stand alone and break M4.W.3.
+def lef_pins(lef_name, macro):
+    pins = []
+    in_macro = in_port = False
+    layer = None
+    for line in open(lef_name):
+        words = line.replace(";", " ").split()
+        if not words:
+            continue
+        if words[0] == "MACRO":
+            in_macro = words[1] == macro
+        elif in_macro and words[:2] == ["END", macro]:
+            in_macro = False
+        elif in_macro and words[0] == "PORT":
+            in_port = True
+        elif in_macro and in_port and words[0] == "END":
+            in_port = False
+        elif in_macro and in_port and words[0] == "LAYER":
+            layer = words[1]
+        elif in_macro and in_port and words[0] == "RECT":
+            pins.append((layer, [float(value) for value in words[1:5]]))
+    return pins
+
+lef_layers = {
+    name: (int(number), int(datatype))
+    for name, number, datatype in re.findall(r"'(M\d) : (\d+)/(\d+)'", open(tech_file).read())
+}
+for cell in layout.each_cell():
+    if not pin_cells.match(cell.name):
+        continue
+    drawn = 0
+    for lef_name in lef_files:
+        for layer_name, (left, bottom, right, top) in lef_pins(lef_name, cell.name):
+            layer = layout.layer(pya.LayerInfo(*lef_layers[layer_name]))
+            cell.shapes(layer).insert(pya.DBox(left, bottom, right, top))
+            drawn += 1
+    print(f"cell {cell.name} drawn as its LEF pins, {drawn} rectangles")
+    if drawn == 0:
+        print(f"FAIL: no LEF pins found for {cell.name}")
+        sys.exit(1)
 
 result = pya.Layout()
 result.dbu = layout.dbu

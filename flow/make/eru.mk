@@ -93,7 +93,6 @@ $(ERU_BUILD)/final.odb: $(ERU_BUILD)/9_route.odb $(ERU_BUILD)/stamps/final.hash
 $(ERU_BUILD)/final.gds: $(ERU_BUILD)/final.odb $(RP_BUILD)/final.gds $(ERU_BUILD)/stamps/gds.hash
 	$(GDS_ENV) DEF_FILE=$(ERU_BUILD)/final.def TOP_CELL=eru GDS_OUT=$@ \
 		LEF_FILES="$(PLATFORM_LEFS) $(ERU_PARTITION_LEF)" CELL_GDS="$(PLATFORM_GDS)" BLOCK_GDS=$(RP_BUILD)/final.gds \
-		ALLOW_EMPTY='^fakeregfile_128x64$$' \
 		$(call eru_timed,gds) timeout $(STAGE_TIMEOUT) $(KLAYOUT) -zz -r flow/common/gds.py $(call log,$(ERU_LOGS)/11_gds.log)
 
 $(ERU_BUILD)/eru.png: $(ERU_BUILD)/6_placed.odb $(ERU_BUILD)/stamps/picture.hash

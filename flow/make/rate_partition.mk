@@ -68,7 +68,7 @@ $(RP_BUILD)/final.odb: $(RP_BUILD)/9_route.odb $(RP_BUILD)/stamps/final.hash
 
 $(RP_BUILD)/final.gds: $(RP_BUILD)/final.odb $(RP_BUILD)/stamps/gds.hash
 	$(GDS_ENV) DEF_FILE=$(RP_BUILD)/final.def TOP_CELL=rate_partition GDS_OUT=$@ \
-		LEF_FILES="$(PLATFORM_LEFS)" CELL_GDS="$(PLATFORM_GDS)" ALLOW_EMPTY='^fakeregfile_128x64$$' \
+		LEF_FILES="$(PLATFORM_LEFS)" CELL_GDS="$(PLATFORM_GDS)" PIN_CELLS='^fakeregfile_128x64$$' \
 		timeout $(STAGE_TIMEOUT) $(KLAYOUT) -zz -r flow/common/gds.py $(call log,$(RP_LOGS)/11_gds.log)
 
 RP_VIEWS := $(RP_BUILD)/views/rate_partition.lef $(foreach corner,SS TT FF,$(RP_BUILD)/views/rate_partition_$(corner).lib)
