@@ -58,3 +58,27 @@ own-checks: $(RP_BUILD)/final.odb $(ERU_BUILD)/final.odb
 		echo "$$result $$name" | tee -a $(OWN_OUT)/summary.txt; \
 	done; \
 	echo "$$failed own-checks" > $(OWN_OUT)/status
+
+# Congestion maps of global routing and IR-drop maps of the last sign-off run, for the run records
+MAPS_OUT := build/maps
+MAP_PYTHON = timeout $(STAGE_TIMEOUT) $(OPENROAD) -no_init -no_splash -threads 1 -exit -python
+RP_NETS := VDD VSS
+ERU_NETS := VDD_RE VSS VDD_AON
+
+.PHONY: maps
+maps: $(RP_BUILD)/8_global_route.odb $(ERU_BUILD)/8_global_route.odb
+	@mkdir -p $(MAPS_OUT)
+	$(MAP_PYTHON) scripts/maps/congestion_map.py --db $(RP_BUILD)/8_global_route.odb --level rate_partition \
+		--out $(MAPS_OUT)/rate_partition_congestion.png --group M2-M3 --group M4-M6
+	$(MAP_PYTHON) scripts/maps/congestion_map.py --db $(ERU_BUILD)/8_global_route.odb --level eru \
+		--out $(MAPS_OUT)/eru_congestion.png --group M2-M3 --group M4-M7
+	for net in $(RP_NETS); do \
+		$(MAP_PYTHON) scripts/maps/ir_map.py --layout $(SIGNOFF_OUT)/rate_partition/layout/final.odb \
+			--voltage $(SIGNOFF_OUT)/rate_partition/ir/$$net.voltage.csv --net $$net --supply 0.63 \
+			--level rate_partition --out $(MAPS_OUT)/rate_partition_ir_$$net.png; \
+	done
+	for net in $(ERU_NETS); do \
+		$(MAP_PYTHON) scripts/maps/ir_map.py --layout $(SIGNOFF_OUT)/eru/layout/final.odb \
+			--voltage $(SIGNOFF_OUT)/eru/ir/$$net.voltage.csv --net $$net --supply 0.63 \
+			--level eru --out $(MAPS_OUT)/eru_ir_$$net.png; \
+	done
