@@ -13,6 +13,7 @@ set core [$block getCoreArea]
 set core_left [um [$core xMin]]
 set core_right [um [$core xMax]]
 set core_bottom [um [$core yMin]]
+set core_top [um [$core yMax]]
 
 # Supplies
 # The partitions are the switched domain: their supply pin goes to VDD_RE, and every other
@@ -78,16 +79,41 @@ set m6_pitch 5.4
 set m6_offset 0.513
 add_pdn_stripe -grid unit -layer M6 -width $m6_width -spacing $m6_spacing -pitch $m6_pitch -offset $m6_offset -nets $unit_nets
 
-# M8 runs across the die in three bands: VDD_RE and VSS over each partition row, which tie
-# the four partitions of a row together, and VDD_AON and VSS in the spine.
+# M7 pairs of VDD_AON and VSS take M8 down to M6. Their pitch is a fifth of a partition column
+# and one pair sits on each channel's centre line, where it runs the full height. The partitions
+# cut the others into short pieces in the spine and the north and south margins. The east and
+# west margins get a full-height pair each.
+# M8 must reach M6 through these straps and never by a stack from M5, whose M6 pad is taller
+# than M6's width limit and whose M7 pad does not enclose its V7 cut.
+set m7_width 0.544
+set m7_spacing 0.544
+set m7_pair [expr {2 * $m7_width + $m7_spacing}]
+set column_pitch [expr {[lindex $columns 2] - [lindex $columns 0]}]
+set m7_pitch [expr {$column_pitch / 5.0}]
+set channel_centre [expr {([lindex $columns 1] + [lindex $columns 2]) / 2.0}]
+set first_pair [expr {$channel_centre - floor(($channel_centre - $core_left) / $m7_pitch) * $m7_pitch}]
+set m7_offset [expr {round(($first_pair - $core_left - ($m7_width + $m7_spacing) / 2.0) / 0.004) * 0.004}]
+set m7_pairs [expr {int(floor(([lindex $columns end] - $first_pair) / $m7_pitch)) + 1}]
+add_pdn_stripe -grid unit -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m7_pitch -offset $m7_offset \
+    -number_of_straps $m7_pairs -nets $unit_nets
+foreach {left right} [list $core_left [expr {[lindex $columns 0] - $macro_halo}] \
+                          [expr {[lindex $columns end] + $macro_halo}] $core_right] {
+    set offset [expr {round((($left + $right - $m7_pair) / 2.0 + $m7_width / 2.0 - $core_left) / 0.004) * 0.004}]
+    add_pdn_stripe -grid unit -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m7_pitch -offset $offset \
+        -number_of_straps 1 -nets $unit_nets
+}
+
+# M8 runs across the die in five bands: VDD_RE and VSS over each partition row, which tie
+# the four partitions of a row together, and VDD_AON and VSS in the spine and along the
+# north and south margins, where the port buffers sit.
 set m8_width 1.6
 set m8_spacing 0.4
-set m8_pitch 5.4
+set m8_pitch 4.0
 proc add_m8_pairs {nets first_centre top} {
     global m8_width m8_spacing m8_pitch core_bottom
     set pairs [expr {int(floor(($top - $first_centre - $m8_width / 2.0 - $m8_width - $m8_spacing) / $m8_pitch)) + 1}]
-    if {$pairs < 2} {
-        fail [format "only %d M8 pairs fit from %.3f to %.3f um" $pairs $first_centre $top]
+    if {$pairs < 1} {
+        fail [format "no M8 pair fits from %.3f to %.3f um" $first_centre $top]
     }
     add_pdn_stripe -grid unit -layer M8 -width $m8_width -spacing $m8_spacing -pitch $m8_pitch \
         -offset [expr {$first_centre - $core_bottom}] -number_of_straps $pairs -nets $nets
@@ -96,24 +122,24 @@ set partition_nets [list $switched_net $ground_net]
 add_m8_pairs $partition_nets [expr {$south_bottom + 1.0}] $south_top
 add_m8_pairs $partition_nets [expr {$north_bottom + 1.0}] $north_top
 
-# In the spine each pair sits in the gap between two M6 pairs. Their stacks down to M5 land
-# an M6 pad under the strap, and pdngen drops every stack whose pad would touch an M6 strap
-# of the other net.
-set m6_pair_centre [expr {$core_bottom + $m6_offset + ($m6_width + $m6_spacing) / 2.0}]
-set m8_pair_half [expr {($m8_width + $m8_spacing) / 2.0}]
 set clearance 0.5
-set gap_centre [expr {$m6_pair_centre + $m6_pitch / 2.0}]
-set gap_centre [expr {$gap_centre + ceil(($south_top + $clearance + $m8_width / 2.0 + $m8_pair_half - $gap_centre) / $m6_pitch) * $m6_pitch}]
-add_m8_pairs $unit_nets [expr {$gap_centre - $m8_pair_half}] [expr {$north_bottom - $clearance}]
-add_pdn_stripe -grid unit -layer M9 -width 1.6 -spacing 0.4 -pitch 8.0 -offset 4.04 \
-    -nets [list $ground_net $switched_net $always_on_net]
+add_m8_pairs $unit_nets [expr {$south_top + $clearance + $m8_width / 2.0}] [expr {$north_bottom - $clearance}]
+add_m8_pairs $unit_nets [expr {$core_bottom + $m8_width / 2.0 + 0.4}] $south_bottom
+# pdngen wants the far strap's centre a strap width inside the core, so the north pair starts
+# with its inner strap.
+add_m8_pairs [lreverse $unit_nets] [expr {$core_top - 2 * $m8_width - $m8_spacing - 0.1}] $core_top
+
+# Each 14 um of M9 holds three straps of VSS and three of VDD_RE, which feed the partitions,
+# and one of VDD_AON, which only has to reach the margins and the channels from the spine.
+add_pdn_stripe -grid unit -layer M9 -width 1.6 -spacing 0.4 -pitch 14.0 -offset 4.04 \
+    -nets [list $ground_net $switched_net $ground_net $switched_net $ground_net $switched_net $always_on_net]
 
 add_pdn_connect -grid unit -layers {M1 M2}
 add_pdn_connect -grid unit -layers {M2 M5}
 add_pdn_connect -grid unit -layers {M5 M6}
-# The V6 cuts of the M5 to M8 stacks keep the deck's spacing at this pitch.
-add_pdn_connect -grid unit -layers {M5 M8} -cut_pitch 0.078
-# and V8 arrays at the default pitch fail the GDS wire check
+add_pdn_connect -grid unit -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid unit -layers {M7 M8}
+# V8 arrays at the default pitch fail the GDS wire check
 add_pdn_connect -grid unit -layers {M8 M9} -cut_pitch 0.114
 
 # Partition grid
