@@ -48,15 +48,26 @@ OWN_CHECKS := \
 	"flat-timing-FF|scripts/flat_timing/run.sh FF" \
 	"flat-timing-fault|scripts/flat_timing/run.sh fault"
 
+# The four-state simulations take up to half an hour each, so OWN_JOBS checks run side by side.
+OWN_JOBS ?= 4
+
 own-checks: $(RP_BUILD)/final.odb $(ERU_BUILD)/final.odb
 	@mkdir -p $(OWN_OUT)
-	@rm -f $(OWN_OUT)/summary.txt
-	@failed=0; for entry in $(OWN_CHECKS); do \
+	@rm -f $(OWN_OUT)/summary.txt $(OWN_OUT)/*.result
+	@for entry in $(OWN_CHECKS); do \
 		name=$${entry%%|*}; command=$${entry#*|}; \
 		echo "== $$name: $$command"; \
-		if env $$command > $(OWN_OUT)/$$name.log 2>&1; then result=PASS; else result=FAIL; failed=1; fi; \
-		echo "$$result $$name" | tee -a $(OWN_OUT)/summary.txt; \
+		( if env $$command > $(OWN_OUT)/$$name.log 2>&1; then result=PASS; else result=FAIL; fi; \
+		  echo "$$result $$name" > $(OWN_OUT)/$$name.result; echo "$$result $$name" ) & \
+		while [ $$(jobs -r | wc -l) -ge $(OWN_JOBS) ]; do sleep 5; done; \
 	done; \
+	wait; \
+	failed=0; for entry in $(OWN_CHECKS); do \
+		name=$${entry%%|*}; \
+		cat $(OWN_OUT)/$$name.result >> $(OWN_OUT)/summary.txt 2>/dev/null || echo "FAIL $$name (no result)" >> $(OWN_OUT)/summary.txt; \
+	done; \
+	grep -q "^FAIL" $(OWN_OUT)/summary.txt && failed=1; \
+	cat $(OWN_OUT)/summary.txt; \
 	echo "$$failed own-checks" > $(OWN_OUT)/status
 
 # Congestion maps of global routing and IR-drop maps of the last sign-off run, for the run records

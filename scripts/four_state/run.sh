@@ -6,7 +6,7 @@ here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../.." && pwd)
 export TMPDIR=/tmp
 FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
-TIME_LIMIT=${FOUR_STATE_TIME_LIMIT:-1200}
+TIME_LIMIT=${FOUR_STATE_TIME_LIMIT:-2400}
 MACRO_MODEL=$root/rtl/macro/fakeregfile_128x64.v
 
 default_netlist() {
@@ -60,6 +60,16 @@ echo "partition netlist $partition"
 
 netlist_tool() {
     python3 "$here/netlist.py" "$@"
+}
+
+# Simulation copy of a netlist whose flop D and clock gate ENA inputs take the exact value
+# of the logic window in front of them, so that reconvergent X is not reported as unknown.
+exact_copy() {
+    local folder=$1 netlist=$2 name=$3
+    netlist_tool exact --flow-home "$FLOW_HOME" --output "$folder/$name.exact.v" "$netlist" \
+        >"$folder/$name.exact.log" 2>&1 || fail "exact copy of $netlist: $(cat "$folder/$name.exact.log")"
+    sed 's/^/  /' "$folder/$name.exact.log" >&2
+    echo "$folder/$name.exact.v"
 }
 
 # Cell models of every netlist in the run; cells.v.files lists them for iverilog.
@@ -122,8 +132,10 @@ partition_run() {
     netlist_tool probes --module rate_partition --prefix dut --name PARTITION \
         --output "$folder/partition_probes.vh" "$netlist" >/dev/null || fail "probes of $netlist"
     cell_models "$folder" "$netlist"
+    local exact
+    exact=$(exact_copy "$folder" "$netlist" partition) || fail "exact copy in $folder"
     # shellcheck disable=SC2086
-    compile "$folder" partition_reset_tb $models "$MACRO_MODEL" "$netlist" "$here/partition_reset_tb.sv"
+    compile "$folder" partition_reset_tb $models "$MACRO_MODEL" "$exact" "$here/partition_reset_tb.sv"
     simulate "$folder" reset.log
 }
 
@@ -132,8 +144,11 @@ unit_reset_run() {
     local folder=$1 unit_netlist=$2 partition_netlist=$3
     mkdir -p "$folder"
     cell_models "$folder" "$unit_netlist" "$partition_netlist"
+    local unit_exact partition_exact
+    unit_exact=$(exact_copy "$folder" "$unit_netlist" unit) || fail "exact copy in $folder"
+    partition_exact=$(exact_copy "$folder" "$partition_netlist" partition) || fail "exact copy in $folder"
     # shellcheck disable=SC2086
-    compile "$folder" "unit_tb four_state_power" $models "$MACRO_MODEL" "$partition_netlist" "$unit_netlist" "$here/unit_tb.sv"
+    compile "$folder" "unit_tb four_state_power" $models "$MACRO_MODEL" "$partition_exact" "$unit_exact" "$here/unit_tb.sv"
     simulate "$folder" reset.log +scenario=reset
 }
 
@@ -145,8 +160,10 @@ clamp_run() {
     netlist_tool stub --output "$folder/rate_partition_stub.v" "$partition_netlist" >/dev/null \
         || fail "stub from $partition_netlist"
     cell_models "$folder" "$unit_netlist"
+    local unit_exact
+    unit_exact=$(exact_copy "$folder" "$unit_netlist" unit) || fail "exact copy in $folder"
     # shellcheck disable=SC2086
-    compile "$folder" "unit_tb four_state_power" $models "$folder/rate_partition_stub.v" "$unit_netlist" "$here/unit_tb.sv"
+    compile "$folder" "unit_tb four_state_power" $models "$folder/rate_partition_stub.v" "$unit_exact" "$here/unit_tb.sv"
     local result=0 status
     for scenario in "$@"; do
         status=0
