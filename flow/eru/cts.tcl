@@ -17,6 +17,29 @@ set_unit_parasitics
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_clock_layer
 set_dont_use $dont_use
 
+# Latest rising arrival at a pin, and the mean of it over pins, in ps
+proc late_arrival {pin} {
+    set latest ""
+    set paths [[lindex [$pin vertices] 0] path_iterator rise max]
+    while {[$paths has_next]} {
+        set time [[$paths next] arrival]
+        if {$latest eq "" || $time > $latest} { set latest $time }
+    }
+    $paths finish
+    if {$latest eq ""} {
+        fail "no clock arrival at [get_full_name $pin]"
+    }
+    return [sta::time_sta_ui $latest]
+}
+
+proc mean_arrival {pins} {
+    set total 0.0
+    foreach pin $pins {
+        set total [expr {$total + [late_arrival $pin]}]
+    }
+    return [expr {$total / [llength $pins]}]
+}
+
 set block [ord::get_db_block]
 set clock_net [[$block findBTerm clk] getNet]
 
@@ -88,29 +111,29 @@ foreach side {west east} branch_x [list $west_x $east_x] columns {{0 1} {2 3}} {
 }
 
 # taps for the unit's registers
-# Each register joins the column node nearest along the spine, through a chain of delay
-# buffers that stands for the partitions' internal latency, so that the unit's registers
-# are clocked with the partitions' own.
+# Each register joins the column node nearest along the spine through a tap buffer of its own,
+# below which the tree builder grows the column's register tree.
 set taps {}
+set tap_sites {}
 foreach column {0 1 2 3} {
-    set tap_net [dict get $node_nets $column]
     set site [list [lindex $column_x $column] [expr {$spine_y - [dbu 2.0]}]]
-    for {set stage 0} {$stage < $tap_delay_stages} {incr stage} {
-        set tap_net [clock_buffer $tap_net "clk_tap_${column}_$stage" $tap_delay_buffer $site]
-    }
-    dict set taps $column $tap_net
+    dict set tap_sites $column $site
+    dict set taps $column [clock_buffer [dict get $node_nets $column] "clk_tap_$column" $tap_buffer $site]
 }
 set bounds [list [expr {([lindex $column_x 0] + [lindex $column_x 1]) / 2}] $centre_x \
     [expr {([lindex $column_x 2] + [lindex $column_x 3]) / 2}]]
 set tap_loads {0 0 1 0 2 0 3 0}
+set register_column {}
 foreach iterm $flop_pins {
-    lassign [[$iterm getInst] getLocation] x y
+    set inst [$iterm getInst]
+    lassign [$inst getLocation] x y
     set column 0
     foreach bound $bounds {
         if {$x >= $bound} { incr column }
     }
     $iterm connect [dict get $taps $column]
     dict incr tap_loads $column
+    dict set register_column [string map {\\ {}} [$inst getName]] $column
 }
 puts "registers per tap: $tap_loads"
 
@@ -130,9 +153,71 @@ clock_tree_synthesis -clk_nets $tree_nets -root_buf $clock_root_buffer -buf_list
     -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
     -sink_clustering_max_diameter $clock_cluster_diameter -repair_clock_nets
 
+# tap delay
+# The four register trees differ in depth with their register counts,
+# so each tap gets delay stages ahead of its buffer until its registers' mean arrival lies
+# partition_clock_latency_ps behind the column's partition pins. The stage count comes from
+# this session's timing at the slow corner on placement parasitics.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+
+set column_registers {}
+foreach pin [all_registers -clock_pins] {
+    set name [string map {\\ {}} [get_full_name [get_cells -of_objects $pin]]]
+    if {[dict exists $register_column $name]} {
+        dict lappend column_registers [dict get $register_column $name] $pin
+    }
+}
+
+set tap_table {}
+foreach column {0 1 2 3} {
+    if {![dict exists $column_registers $column]} {
+        fail "the timer finds no register under tap $column"
+    }
+    set partition_pins [lmap index [list $column [expr {$column + 4}]] { get_pins u_partition_$index/clk }]
+    set pin_arrival [mean_arrival $partition_pins]
+    set register_delay [expr {[mean_arrival [dict get $column_registers $column]] - $pin_arrival}]
+    set stage_delay [expr {[late_arrival [get_pins clk_tap_$column/Y]] - [late_arrival [get_pins clk_tap_$column/A]]}]
+    set stages [expr {max(0, round(($partition_clock_latency_ps - $register_delay) / $stage_delay))}]
+
+    set head [$block findInst clk_tap_$column]
+    set input [[$head findITerm A] getNet]
+    [$head findITerm A] disconnect
+    set net $input
+    for {set stage 0} {$stage < $stages} {incr stage} {
+        set net [clock_buffer $net "clk_tap_${column}_delay_$stage" $tap_delay_buffer [dict get $tap_sites $column]]
+    }
+    [$head findITerm A] connect $net
+    dict set tap_table $column [list [llength [dict get $column_registers $column]] $pin_arrival $register_delay $stage_delay $stages]
+}
+
+# Timing again with the stages in, for the record
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+set file [open $reports/7_cts_taps.txt w]
+puts $file "Unit register taps at the slow corner on placement parasitics, target $partition_clock_latency_ps ps behind the partition pins"
+puts $file [format "%-7s %9s %17s %17s %11s %7s %19s %15s %15s" column registers "partition pin (ps)" "without stages (ps)" \
+    "stage (ps)" stages "with stages (ps)" "earliest (ps)" "latest (ps)"]
+dict for {column row} $tap_table {
+    lassign $row count pin_arrival register_delay stage_delay stages
+    set arrivals [lmap pin [dict get $column_registers $column] { late_arrival $pin }]
+    set pin_arrival_now [mean_arrival [lmap index [list $column [expr {$column + 4}]] { get_pins u_partition_$index/clk }]]
+    puts $file [format "%-7d %9d %17.1f %17.1f %11.1f %7d %19.1f %15.1f %15.1f" $column $count $pin_arrival $register_delay \
+        $stage_delay $stages [expr {[mean_arrival [dict get $column_registers $column]] - $pin_arrival_now}] \
+        [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+}
+close $file
+puts [exec cat $reports/7_cts_taps.txt]
+
 detailed_placement
 check_legal_placement
 global_connect
+foreach inst [$block getInsts] {
+    if {[string match clk_tap_* [$inst getName]]} {
+        $inst setDoNotTouch 1
+    }
+}
 check_unit_supplies
 check_unit_chains
 

@@ -21,14 +21,30 @@ estimate_parasitics -placement
 report_clock_tree clk $repair_corners $reports/7_cts_clock_tree.txt
 report_corner_timing $repair_corners $reports/7_cts_before_repair
 
-repair_design
+repair_design -slew_margin $slew_margin_percent
+
+# setup
+# Every sign-off mode holds scan_en constant, so the paths that start at it are timed in
+# none, and with it free they were the worst by far (2.9 ns over 37 buffers) and took the
+# whole repair. The first pass holds it low and leaves test_mode free for capture. The
+# second holds both as in func and goes to the functional paths alone.
+set_case_analysis 0 [get_ports scan_en]
 estimate_parasitics -placement
 repair_timing -setup -skip_pin_swap -skip_buffer_removal -setup_margin $setup_margin_ps
+set_case_analysis 0 [get_ports test_mode]
+estimate_parasitics -placement
+report_corner_timing $repair_corners $reports/7_cts_func_before_repair
+repair_timing -setup -skip_pin_swap -skip_buffer_removal -setup_margin $setup_margin_ps
+unset_case_analysis [get_ports {scan_en test_mode}]
+
 estimate_parasitics -placement
 # A hold repair that runs out of buffers leaves its misses to the timing report.
 if {[catch {repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent 20} message]} {
     puts "hold repair stopped: $message"
 }
+# The setup repair's rebuffering and the hold buffers load the scan enable tree again.
+estimate_parasitics -placement
+repair_design -slew_margin $slew_margin_percent
 detailed_placement
 optimize_mirroring
 check_legal_placement
@@ -36,6 +52,10 @@ check_legal_placement
 estimate_parasitics -placement
 check_constraints $reports/7_cts_check_setup.txt
 report_corner_timing $repair_corners $reports/7_cts_timing
+report_check_types -max_slew -max_capacitance -violators > $reports/7_cts_electrical.txt
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+report_corner_timing $repair_corners $reports/7_cts_func_timing
+unset_case_analysis [get_ports {scan_en test_mode}]
 global_connect
 check_unit_supplies
 check_unit_chains

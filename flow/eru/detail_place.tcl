@@ -21,7 +21,10 @@ set_dont_use $dont_use
 estimate_parasitics -placement
 repair_design
 estimate_parasitics -placement
+# setup repair on the functional paths alone
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -skip_pin_swap -skip_buffer_removal
+unset_case_analysis [get_ports {scan_en test_mode}]
 detailed_placement
 optimize_mirroring
 check_legal_placement

@@ -21,7 +21,11 @@ buffer_ports -buffer_cell BUFx2_ASAP7_75t_$vt_cell_tag([lindex $vts 0])
 # and regions at the ends of the spine, filled past the target density, kept global placement
 # from converging and left the legalizer thousands of overlaps.
 
+# The placer weighs nets by the functional paths. With the test controls free, the scan enable
+# paths, which no sign-off mode times, were the worst and drew the placement to them.
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
+unset_case_analysis [get_ports {scan_en test_mode}]
 
 estimate_parasitics -placement
 repair_design

@@ -23,13 +23,24 @@ pin_access
 global_route -congestion_iterations 30 -congestion_report_file $reports/8_congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_corner_timing $repair_corners $reports/8_global_route_before_repair
+report_check_types -max_slew -max_capacitance -violators > $reports/8_global_route_electrical_before_repair.txt
 
 repair_design
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/8_congestion_repair_design.rpt
+
+# setup with scan_en held low, then with both test controls held as in func
+set_case_analysis 0 [get_ports scan_en]
 estimate_parasitics -global_routing
 repair_timing -setup -skip_pin_swap -skip_buffer_removal -setup_margin $setup_margin_ps
+set_case_analysis 0 [get_ports test_mode]
+estimate_parasitics -global_routing
+report_corner_timing $repair_corners $reports/8_global_route_func_before_repair
+repair_timing -setup -skip_pin_swap -skip_buffer_removal -setup_margin $setup_margin_ps
+unset_case_analysis [get_ports {scan_en test_mode}]
+
+estimate_parasitics -global_routing
 # A hold repair that runs out of buffers leaves its misses to the timing report.
 if {[catch {repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent 20} message]} {
     puts "hold repair stopped: $message"
@@ -37,11 +48,24 @@ if {[catch {repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/8_congestion_repair_timing.rpt
+
+# Slew and capacitance once more on the final routes. The setup repair's rebuffering, the
+# hold buffers and the rerouted nets left 92 slew misses (a scan enable branch at 419 ps)
+# behind the first repair.
+estimate_parasitics -global_routing
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/8_congestion_final_repair.rpt
 check_legal_placement
 
 estimate_parasitics -global_routing
 check_constraints $reports/8_global_route_check_setup.txt
 report_corner_timing $repair_corners $reports/8_global_route_timing
+report_check_types -max_slew -max_capacitance -violators > $reports/8_global_route_electrical.txt
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+report_corner_timing $repair_corners $reports/8_global_route_func_timing
+unset_case_analysis [get_ports {scan_en test_mode}]
 report_clock_tree clk $repair_corners $reports/8_global_route_clock_tree.txt
 global_connect
 check_unit_supplies

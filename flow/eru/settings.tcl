@@ -69,9 +69,12 @@ set trunk_margin_x 1.5
 set trunk_step 100.0
 set trunk_buffer BUFx24_ASAP7_75t_SL
 set htree_buffer BUFx24_ASAP7_75t_SL
-# Four BUFx4 stages at each tap stand for part of the partitions' internal clock latency (about
-# 210 ps from the pin at the slow corner), the tree below the tap for the rest.
-set tap_delay_stages 4
+# The unit's registers should be clocked with the partitions' own. A partition's registers
+# see 170 to 210 ps from its clk pin at the slow corner (the partition's clock budget), so
+# each tap puts the registers of its column 190 ps, the middle of that range, behind the
+# column's partition pins. cts.tcl reaches it with BUFx4 delay stages ahead of each tap.
+set partition_clock_latency_ps 190
+set tap_buffer BUFx4_ASAP7_75t_L
 set tap_delay_buffer BUFx4_ASAP7_75t_L
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_buffers {BUFx12_ASAP7_75t_L}
@@ -81,6 +84,9 @@ set clock_cluster_diameter 50
 # repair
 set repair_corners {SS FF}
 set setup_margin_ps 5
+# Placement parasitics put a 42-load scan enable branch at 280 ps where extraction gave 396
+# against the 320 ps limit, so repair on them keeps a fifth of the limit in hand.
+set slew_margin_percent 20
 # The kit's hold buffers fall under the *xp* exclusion above; timing repair takes them back,
 # since a BUFx2 gives only about 10 ps at the fast corner.
 set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
