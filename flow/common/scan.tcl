@@ -115,7 +115,19 @@ proc scan_stitch_flops {flops numbers scan_in scan_out band buffer_cell {last_pa
         if {$in_port eq "NULL" || $out_port eq "NULL"} {
             fail "no port for scan chain $chain"
         }
-        set previous [$in_port getNet]
+        # The scan input gets a buffer of its own, since the port had no load when the ports
+        # were buffered, and sign-off wants a buffer between every switching input and logic.
+        set in_net [odb::dbNet_create $block "scan_in_chain_$chain"]
+        set in_buffer [odb::dbInst_create $block $buffer_master "scan_in_buffer_$chain"]
+        [$in_buffer findITerm A] connect [$in_port getNet]
+        [$in_buffer findITerm Y] connect $in_net
+        set pin_box [[lindex [$in_port getBPins] 0] getBBox]
+        set core [$block getCoreArea]
+        set x [expr {min(max([$pin_box xMin], [$core xMin]), [$core xMax] - [$buffer_master getWidth])}]
+        set y [expr {min(max([$pin_box yMin], [$core yMin]), [$core yMax] - [$buffer_master getHeight])}]
+        $in_buffer setLocation $x $y
+        $in_buffer setPlacementStatus PLACED
+        set previous $in_net
         foreach entry $group {
             set inst [lindex $entry 2]
             set si [$inst findITerm SI]

@@ -18,12 +18,132 @@ set_dont_use $dont_use
 set macro_clock_pins [detach_macro_clocks $macro_name {wclk rclk}]
 puts "took [llength $macro_clock_pins] register file clock pins off the clock net"
 
+# The tree builder keeps the level buffers out of the macro columns by default, which stacked
+# all four of them beside the centre columns and left 60 to 90 um of unbuffered wire to the
+# east leaves. Dummy loads are left out, since one of them slowed the leaf of part_ready.
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
     -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
-    -sink_clustering_max_diameter $clock_cluster_diameter -repair_clock_nets
+    -sink_clustering_max_diameter $clock_cluster_diameter -repair_clock_nets \
+    -no_obstruction_aware -dont_use_dummy_load
+
+# one root for the registers and the clock gates
+# The tree builder takes the four clock gates for macros, gives them a root and a level of
+# their own, and then pads the register tree with two delay buffers and a split buffer to
+# match. Both trees are hung on the gates' root instead, which takes three stages off the
+# registers and one off the gated branches and leaves the two within a few ps of each other.
+set block [ord::get_db_block]
+set port_net [[$block findBTerm clk] getNet]
+set tree_nets [ungated_tree_nets $port_net]
+set tree_buffers {}
+set gate_pins {}
+foreach net $tree_nets {
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isOutputSignal] && $net ne $port_net} {
+            lappend tree_buffers $inst
+        } elseif {[$iterm isInputSignal] && [string match ICG* [[$inst getMaster] getName]]} {
+            lappend gate_pins $iterm
+        }
+    }
+}
+if {![llength $gate_pins]} {
+    fail "no clock gate on the tree of clk"
+}
+
+proc clock_loads {net} {
+    lmap iterm [$net getITerms] { if {![$iterm isInputSignal]} continue; set iterm }
+}
+proc output_net {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getNet] }
+    }
+    return NULL
+}
+
+# the gates' root is the port's load above the first gate, the register root the first buffer
+# below the port's other load that fans out
+set gate_root ""
+set net [[lindex $gate_pins 0] getNet]
+while {$net ne $port_net} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq ""} {
+        fail "no driver on [$net getName]"
+    }
+    set gate_root $driver
+    set net [[$driver findITerm A] getNet]
+}
+set register_root ""
+foreach iterm [clock_loads $port_net] {
+    set inst [$iterm getInst]
+    if {$inst eq $gate_root} continue
+    if {$register_root ne ""} {
+        fail "clk drives more than the two roots of the tree"
+    }
+    while {[llength [clock_loads [output_net $inst]]] == 1} {
+        set inst [[lindex [clock_loads [output_net $inst]] 0] getInst]
+        if {![string match BUF* [[$inst getMaster] getName]]} {
+            fail "unexpected [[$inst getMaster] getName] on the register tree's root"
+        }
+    }
+    set register_root $inst
+}
+if {$gate_root eq "" || $register_root eq ""} {
+    fail "the tree of clk has no separate register and gate roots"
+}
+set root_net [output_net $gate_root]
+foreach iterm [concat [list [$register_root findITerm A]] $gate_pins] {
+    $iterm disconnect
+    $iterm connect $root_net
+}
+
+# buffers left without a load
+set names [lmap inst $tree_buffers { $inst getName }]
+set removed 0
+set changed 1
+while {$changed} {
+    set changed 0
+    foreach name $names {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} continue
+        set net [output_net $inst]
+        if {$net ne "NULL" && [llength [clock_loads $net]]} continue
+        odb::dbInst_destroy $inst
+        if {$net ne "NULL"} {
+            odb::dbNet_destroy $net
+        }
+        incr removed
+        set changed 1
+    }
+}
+puts "hung [llength $gate_pins] clock gates and [$register_root getName] on [$gate_root getName], removed $removed buffers"
 
 set macros [attach_macro_clocks $macro_clock_pins $macro_clock_buffer]
 puts "gave $macros register files a leaf buffer each"
+
+# register tree's branch buffers to the middle of their loads
+# The tree builder leaves the second level at the first level's branch point, so each of
+# these buffers drove its leaves and register files over 50 to 90 um of wire, which came out
+# up to 30 ps slower once routed. The single wire from the root is cheaper to stretch.
+set core [$block getCoreArea]
+foreach iterm [clock_loads [output_net $register_root]] {
+    set inst [$iterm getInst]
+    set loads [clock_loads [output_net $inst]]
+    set x 0
+    set y 0
+    foreach load $loads {
+        set box [[$load getInst] getBBox]
+        incr x [expr {([$box xMin] + [$box xMax]) / 2}]
+        incr y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    set master [$inst getMaster]
+    set x [expr {min(max($x / [llength $loads], [$core xMin]), [$core xMax] - [$master getWidth])}]
+    set y [expr {min(max($y / [llength $loads], [$core yMin]), [$core yMax] - [$master getHeight])}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+}
 detailed_placement
 check_legal_placement
 global_connect

@@ -20,7 +20,10 @@ estimate_parasitics -placement
 report_clock_tree clk $repair_corners $reports/7_cts_clock_tree.txt
 report_corner_timing $repair_corners $reports/7_cts_before_repair
 
-repair_design
+# Routed wire came out up to 10% slower than the estimates on the scan enable's long
+# branches, so slew is repaired with 20% to spare.
+set slew_margin 20
+repair_design -slew_margin $slew_margin
 estimate_parasitics -placement
 repair_timing -setup -skip_pin_swap -setup_margin $setup_margin_ps
 estimate_parasitics -placement

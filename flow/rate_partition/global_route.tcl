@@ -22,13 +22,18 @@ global_route -congestion_iterations 30 -congestion_report_file $reports/8_conges
 estimate_parasitics -global_routing
 report_corner_timing $repair_corners $reports/8_global_route_before_repair
 
-repair_design
+# Routed wire came out up to 10% slower than the global route's estimate on the scan enable's
+# long branches, so slew is repaired with 20% to spare. It is repaired again after timing
+# repair, whose resizing and rebuffering had left one of those branches over the limit.
+set slew_margin 20
+repair_design -slew_margin $slew_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/8_congestion_repair_design.rpt
 estimate_parasitics -global_routing
 repair_timing -setup -skip_pin_swap -setup_margin $setup_margin_ps
 repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent 20
+repair_design -slew_margin $slew_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/8_congestion_repair_timing.rpt
@@ -36,6 +41,7 @@ check_legal_placement
 
 estimate_parasitics -global_routing
 check_constraints $reports/8_global_route_check_setup.txt
+report_check_types -max_slew -max_capacitance -violators > $reports/8_global_route_electrical.txt
 report_corner_timing $repair_corners $reports/8_global_route_timing
 scan_trace $scan_chains scan_in scan_out
 global_connect
