@@ -43,11 +43,10 @@ ERU_STAGE_INPUTS_final := $(ERU_FLOW)/final.tcl $(ERU_OPENROAD_TCL) $(ERU_SDC) $
 ERU_STAGE_INPUTS_gds := flow/common/gds.py flow/make/common.mk $(RP_BUILD)/final.gds $(ERU_PARTITION_LEF)
 ERU_STAGE_INPUTS_picture := $(ERU_FLOW)/picture.py $(ERU_PARTITION_LEF)
 
-$(ERU_BUILD)/stamps/%.hash: FORCE
+# A missing view or partition GDS is built by the partition's flow before a stamp reads it,
+# also under make -j.
+$(ERU_BUILD)/stamps/%.hash: FORCE | $(ERU_PARTITION_LEF) $(ERU_PARTITION_LIBS) $(RP_BUILD)/final.gds
 	@$(STAMP) $@ $(ERU_STAGE_INPUTS_$*)
-
-# a missing view is built by the partition's flow before its stamp is read
-$(ERU_BUILD)/stamps/synth.hash $(ERU_BUILD)/stamps/floorplan.hash: $(ERU_PARTITION_LEF) $(ERU_PARTITION_LIBS)
 
 # stages
 $(ERU_BUILD)/1_synth.v: $(ERU_BUILD)/stamps/synth.hash
