@@ -550,6 +550,17 @@ partitions' internal latency, so that the whole unit sees one clock. The
 macros' clock pins are on their partition's register tree and not on a
 separate tree. The ring clock has a small separate tree at the west end.
 
+Inside a partition the tree builder runs without obstruction avoidance and
+without dummy loads. Its root buffer drives the four clock gates and the root
+of the register tree side by side, so that gated and free branches start
+together, and the second-level buffers are placed at the centre of their
+loads. Left to itself, the builder stacked those buffers beside the middle
+macro columns, hung the far leaves on up to 95 µm of unbuffered wire and spread
+the sinks over 97 ps. In the unit each column has one tap buffer with a tree
+below it. BUFx4 delay stages ahead of the tap put the mean arrival of the
+column's registers 190 ps behind its partition pins, the middle of the
+partition's 170 to 210 ps.
+
 .. list-table:: Insertion delay at the slow corner
    :header-rows: 1
    :widths: 50 50
@@ -593,9 +604,43 @@ Bumps lie on a 50 µm grid aligned to the centre line of the spine. VSS takes
 alternate sites, and the other sites carry VDD_RE over the partitions and
 VDD_AON along the spine. Each partition has a grid of M1 and M2 rails
 and M5, M6 and M7 straps, with its supply pins on M7. The M5 straps cross the
-macros to reach their M4 supply pins. The unit has a VDD_AON grid in the spine
-and the channels, and carries VDD_RE, VDD_AON and VSS on M8 and M9 from the
-bumps down to the partitions' M7 pins.
+macros to reach their M4 supply pins. The unit has a VDD_AON grid in the spine,
+the channels and the margins, and carries VDD_RE, VDD_AON and VSS on M8 and M9
+from the bumps down to the partitions' M7 pins.
+
+The unit grid is built as follows:
+
+.. list-table:: Unit grid
+   :header-rows: 1
+   :widths: 15 85
+
+   * - layer
+     - straps
+   * - M1, M2
+     - rails of the unit's rows
+   * - M5, M6
+     - VDD_AON and VSS pairs at 5.4 µm, 0.12 µm (M5) and 0.288 µm (M6) wide
+   * - M7
+     - VDD_AON and VSS pairs, 0.544 µm wide, at a fifth of a partition column
+       (29 µm). One pair runs on each channel's centre line and one along each
+       of the east and west margins over the full height. The partitions cut
+       the others into pieces in the spine and short stubs in the north and
+       south margins.
+   * - M8
+     - 1.6 µm pairs at 4 µm: VDD_RE and VSS over each partition row, VDD_AON
+       and VSS in the spine and in the north and south margins
+   * - M9
+     - 1.6 µm straps, seven in every 14 µm: three VSS, three VDD_RE and one
+       VDD_AON
+
+M8 reaches M6 only through the M7 straps. A direct stack from M5 to M8 leaves
+an M6 pad as tall as the M8 strap (1.5 µm, against M6's width limit of
+0.64 µm) and an M7 pad that does not enclose its cut, so the grid has none.
+Most of M9 goes to VDD_RE and VSS, which carry the partitions' current
+(about 0.8 A at peak), while VDD_AON carries about 17 mA. The port buffers in
+the margins and the cells at the east and west ends are fed by the margin M8
+pairs and the M7 pairs, where the first grid fed them over long M5 and M6
+straps only (6.0% drop on VDD_AON and 4.1% on VSS).
 
 Peak load is the workload in which every link sends minimum-length (64-byte)
 descriptors at one per four cycles and all partitions sweep, with each macro

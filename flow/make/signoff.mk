@@ -54,12 +54,13 @@ OWN_JOBS ?= 4
 own-checks: $(RP_BUILD)/final.odb $(ERU_BUILD)/final.odb
 	@mkdir -p $(OWN_OUT)
 	@rm -f $(OWN_OUT)/summary.txt $(OWN_OUT)/*.result
-	@for entry in $(OWN_CHECKS); do \
+	@running=0; for entry in $(OWN_CHECKS); do \
 		name=$${entry%%|*}; command=$${entry#*|}; \
 		echo "== $$name: $$command"; \
 		( if env $$command > $(OWN_OUT)/$$name.log 2>&1; then result=PASS; else result=FAIL; fi; \
 		  echo "$$result $$name" > $(OWN_OUT)/$$name.result; echo "$$result $$name" ) & \
-		while [ $$(jobs -r | wc -l) -ge $(OWN_JOBS) ]; do sleep 5; done; \
+		running=$$((running + 1)); \
+		if [ $$running -ge $(OWN_JOBS) ]; then wait -n || true; running=$$((running - 1)); fi; \
 	done; \
 	wait; \
 	failed=0; for entry in $(OWN_CHECKS); do \
