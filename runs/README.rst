@@ -5,7 +5,8 @@ The function runs (benches, coverage, mutants) are recorded in
 `benches <benches.rst>`_. Each row below is one run that reached the named
 stage. Setup slack is at SS and hold slack at FF
 unless noted, in ps; area is the core area in um2. The sign-off runs are
-recorded in `sign-off <signoff_first_pass.rst>`_.
+recorded in `sign-off <signoff_first_pass.rst>`_ (first pass) and `second full
+pass <second_pass.rst>`_.
 
 .. list-table::
    :header-rows: 1
@@ -72,4 +73,31 @@ recorded in `sign-off <signoff_first_pass.rst>`_.
      - met (sign-off); -13.5 flat at FF
      - 0
      - 0 (router), 7,770 (DRC deck)
+     - 166,692 (core)
+   * - `second full pass <second_pass.rst>`_
+     - rate_partition
+     - sign-off PASS, commit 531bcda
+     - +14.6 (sign-off)
+     - 0
+     - +6.1 (sign-off)
+     - 0
+     - 0 (router), 0 (DRC deck)
+     - 16,606 (core)
+   * - `second full pass <second_pass.rst>`_
+     - eru
+     - sign-off, commit 531bcda
+     - +17.4 (sign-off)
+     - 0
+     - -3.3 (sign-off, 3 endpoints)
+     - 0
+     - 0 (router), 1,772 (DRC deck, on the macros' pins)
+     - 166,692 (core)
+   * - `unit ECO attempt <second_pass.rst>`_
+     - eru
+     - detailed route of the ECO stopped at 10% of its first iteration
+     - not timed
+     - not timed
+     - 86 hold buffers inserted
+     - 0
+     - 114,002 (router, stopped)
      - 166,692 (core)

@@ -4,25 +4,25 @@ eru,cell_area_um2,5174.19
 eru,core_area_um2,166692
 eru,die_area_um2,167707
 eru,excepted_endpoints,328
-eru,exceptions,11
-eru,hold_slack_ns,0.000413
+eru,exceptions,12
+eru,hold_slack_ns,-0.003337
 eru,max_delays_ns,1.2047
 eru,period_ns,1.2047
 eru,power_mw,505.728
-eru,setup_slack_ns,-0.365949
+eru,setup_slack_ns,0.01741
 eru,synth_cells,29336
 eru,timed_endpoints,68048
-eru,wire_length_um,345822
+eru,wire_length_um,337917
 rate_partition,bench_rates_per_interval,512
-rate_partition,cell_area_um2,5054.13
+rate_partition,cell_area_um2,4989.41
 rate_partition,core_area_um2,16606
 rate_partition,die_area_um2,16885.7
 rate_partition,excepted_endpoints,0
 rate_partition,exceptions,6
-rate_partition,hold_slack_ns,0.010813
+rate_partition,hold_slack_ns,0.006069
 rate_partition,period_ns,1.2047
-rate_partition,power_mw,61.8826
-rate_partition,setup_slack_ns,0.021
+rate_partition,power_mw,61.7338
+rate_partition,setup_slack_ns,0.014649
 rate_partition,synth_cells,34135
 rate_partition,timed_endpoints,28368
-rate_partition,wire_length_um,200778
+rate_partition,wire_length_um,199189
