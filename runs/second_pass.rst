@@ -118,6 +118,9 @@ registers, up to 4.5 ps over. The flow's own report, which mixes the two
 corners in one session and includes the driving cell, reads 189.1 to
 263.9 ps on the final layout of this pass.
 
+.. image:: images/rate_partition_routed_second.png
+   :width: 480
+
 .. image:: images/rate_partition_congestion.png
    :width: 480
 
@@ -225,6 +228,9 @@ The unit's figures moved by more than 2% from ``runs/signoff.csv``, so the
 record check failed; the slack, routing and exceptions figures were recorded
 again from this pass with ``signoff run --only slack,routing,exceptions
 --record``.
+
+.. image:: images/eru_routed_second.png
+   :width: 560
 
 .. image:: images/eru_congestion.png
    :width: 560
