@@ -967,19 +967,36 @@ beside its pins, and the scan pins keep only 268.7 ps.
 The split takes the two registers as clocked alike. The skew between them is
 held by the flat timing run, not by either budget.
 
+The unit's side of a scan path is long at every corner, so the unit also
+keeps 100 ps of the scan inputs' hold budget: the partition's SDC gives
+``scan_in*`` a minimum input delay of 100 ps, and the unit's hold repair meets
+the view's hold value on its own side. With 0 ps there, the partition's hold
+repair put a 103 ps (SS) hold buffer behind ``scan_in[0]``, which the unit's
+longest scan path then lacked.
+
 The unit times the partitions by timing views that ``write_timing_model``
 writes from the routed partition, one corner a session. The session reads
-only the clock, the test controls and a 100 ps input transition
-(``constraints/rate_partition/views.sdc``), because the model keeps whatever
-its last timing update computed: a driving cell, the sign-off derates or the
-10 fF output loads would enter every arc. The model's setup and hold values
-are single numbers for that transition, so each data input carries
-``max_transition : 100`` and the unit keeps its partition inputs within it.
-The views leave out the 5% derates inside the partition (14 to 22 ps of setup
-at the boundary on the second pass), so the unit's SDC gives the partitions'
-clock pins 25 ps more setup and 10 ps more hold uncertainty. The view
-comparison (``scripts/view_compare``) holds the views against flat timing pin
-class by pin class.
+only the clock and the test controls (``constraints/rate_partition/views.sdc``),
+because the model keeps whatever its last timing update computed: a driving
+cell, the sign-off derates or the 10 fF output loads would enter every arc.
+The model gives each check a single value for the input transition of its
+session, and a pin's transition moves every check by about a third of itself
+(37 ps of setup at 100 ps, alike at every pin and corner). The view stage
+therefore writes the model at 0, 25, 50 and 100 ps and turns each setup and
+hold value into a table over the constrained pin's transition. Each data
+input carries ``max_transition : 100``, the end of the table. The clock pin
+is driven with the transition that the H-tree delivers there (28 ps at SS,
+23 ps at TT, 21 ps at FF on the third pass), since an ideal edge puts the
+internal clock about 7 ps early at SS.
+
+What the views still leave out is covered in the unit's SDC. The 5% derates
+inside the partition cost 14 to 22 ps of setup at the boundary and about 8 ps
+of hold (5% of 160 ps of internal clock), so the partitions' clock pins carry
+25 ps more setup and 10 ps more hold uncertainty. A view's clock-to-output arc
+is the latest path to its pin, and flat timing finds the shortest path to the
+same pin up to 10% earlier, so the views' arcs take a derate of 0.80 early and
+1.10 late. The view comparison (``scripts/view_compare``) holds the views
+against flat timing pin class by pin class.
 
 Long paths
 ~~~~~~~~~~

@@ -32,10 +32,11 @@ input_ns = [0.0, 0.56]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 
-# The chains start and end beside their pins, and the unit's side holds up to 450 um of wire.
+# The chains start and end beside their pins, and the unit's side holds up to 450 um of wire,
+# so the unit also keeps 100 ps of the scan inputs' hold budget.
 [[timing.port]]
 name = "scan_*"
-input_ns = [0.0, 0.9]
+input_ns = [0.1, 0.9]
 output_ns = [0.0, 0.9]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10

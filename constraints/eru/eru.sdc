@@ -120,10 +120,18 @@ set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 # Partition views
 # These apply where the partitions are their timing views, never to the flat netlist. The
 # views leave out the 5% derates inside the partition, which cost 14 to 22 ps of setup at its
-# boundary in flat timing of the second pass, so the partitions' clock pins carry 25 ps more
-# setup uncertainty, and 10 ps more hold uncertainty for input transitions below the 100 ps
-# for which the views are written (their inputs carry that as max_transition).
+# boundary in flat timing. With the views, the port budgets count from the unit's own
+# registers, whose mean clock arrival lay 13 to 17 ps before the mean over all registers in
+# flat timing of the third pass, so the partitions' clock pins carry 40 ps more setup
+# uncertainty. In hold, the derates act on up to 190 ps of clock inside the partition and on
+# up to 160 ps of hold buffers behind its inputs, and with 10 ps the views were still 11 ps
+# kinder than flat timing at SS, so the pins carry 24 ps more hold uncertainty. A view's
+# clock-to-output arc is the latest path to its pin, while flat timing found the shortest
+# one to the same pin up to 27 ps (10%) earlier than the arc with its 5%, and the latest up
+# to 15 ps later. So the arcs take 20% early and 10% late.
 if {[llength [get_lib_cells -quiet */rate_partition]]} {
-    set_clock_uncertainty -setup 61 [get_pins u_partition_*/clk]
-    set_clock_uncertainty -hold 18 [get_pins u_partition_*/clk]
+    set_clock_uncertainty -setup 76 [get_pins u_partition_*/clk]
+    set_clock_uncertainty -hold 32 [get_pins u_partition_*/clk]
+    set_timing_derate -early 0.80 -cell_delay [get_lib_cells */rate_partition]
+    set_timing_derate -late 1.10 -cell_delay [get_lib_cells */rate_partition]
 }

@@ -22,6 +22,11 @@ set output_delay 700
 # and scan_out keep 268.7 ps here and leave the rest to the unit.
 set scan_delay 900
 set hold_delay 0
+# The same wire makes the unit's side of a scan_in path long at every corner, so 100 ps of
+# its hold budget stay outside. With 0 here, hold repair put a 103 ps (SS) hold buffer behind
+# scan_in[0] on the third pass, and the unit's path from scan_in[28] then missed setup by 2.8 ps.
+# The unit's hold repair meets the view's hold value on its own side.
+set scan_hold_delay 100
 
 # clk
 set period [expr {$sdc_mode eq "shift" ? 10000.0 : 1204.7}]
@@ -84,7 +89,7 @@ set_input_delay {*}$outside -min $hold_delay $link_inputs
 set_input_delay {*}$outside -max $input_delay $other_inputs
 set_input_delay {*}$outside -min $hold_delay $other_inputs
 set_input_delay {*}$outside -max $scan_delay $scan_inputs
-set_input_delay {*}$outside -min $hold_delay $scan_inputs
+set_input_delay {*}$outside -min $scan_hold_delay $scan_inputs
 set_output_delay {*}$outside -max $output_delay $other_outputs
 set_output_delay {*}$outside -min $hold_delay $other_outputs
 set_output_delay {*}$outside -max $scan_delay $scan_outputs

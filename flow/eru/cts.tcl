@@ -140,7 +140,7 @@ puts "registers per tap: $tap_loads"
 # trunk and H-tree stay as built
 # global_connect skips instances that are not to be touched, so it comes first.
 global_connect
-create_ndr -name clock_trunk -width $trunk_rule -spacing $trunk_rule
+create_ndr -name clock_trunk -width $trunk_rule -spacing $trunk_spacing
 # The column nets keep the default rule: they end at the partitions' clock pins among the
 # crowded spine-edge pins, where the wide wires left the global router no room.
 set trunk_nets [list [$clock_net getName]]
@@ -164,11 +164,60 @@ clock_tree_synthesis -clk_nets $tree_nets -root_buf $clock_root_buffer -buf_list
     -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
     -sink_clustering_max_diameter $clock_cluster_diameter -repair_clock_nets
 
+# registers on branch nets
+# The tree builder can hang a register straight on a net that also drives the next level's
+# buffers. On the third pass one cell FIFO register sat 22 um from its driver on such a net
+# and saw 81 ps of clock slew at TT against 60 ps. The registers of each such net move behind
+# a leaf buffer of their own, placed at their centre.
+set leaf_buffers 0
+foreach net [$block getNets] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} {
+        continue
+    }
+    set registers {}
+    set branches 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set name [[$iterm getInst] getName]
+        if {[string match clkbuf_* $name]} {
+            incr branches
+        } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+            lappend registers $iterm
+        }
+    }
+    if {!$branches || ![llength $registers]} {
+        continue
+    }
+    set x 0
+    set y 0
+    foreach iterm $registers {
+        lassign [[$iterm getInst] getLocation] register_x register_y
+        incr x $register_x
+        incr y $register_y
+    }
+    set count [llength $registers]
+    set leaf_net [clock_buffer $net "clk_leaf_$leaf_buffers" [lindex $clock_buffers 0] \
+        [list [expr {$x / $count}] [expr {$y / $count}]]]
+    foreach iterm $registers {
+        $iterm disconnect
+        $iterm connect $leaf_net
+    }
+    puts "[$net getName]: $count registers moved behind clk_leaf_$leaf_buffers"
+    incr leaf_buffers
+}
+puts "leaf buffers for registers on branch nets: $leaf_buffers"
+
 # tap delay
 # The four register trees differ in depth with their register counts,
 # so each tap gets delay stages ahead of its buffer until its registers' mean arrival lies
 # as far behind the column's partition pins as the partitions' registers do on average. The stage count comes from
 # this session's timing at the slow corner on placement parasitics.
+# The partitions' mean comes from their view session, which has no derates, so the unit's
+# registers are measured without them too.
+unset_timing_derate
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 sta::worst_slack_cmd max
@@ -217,14 +266,47 @@ foreach column {0 1 2 3} {
         set register_delay [expr {$register_delay - $saved}]
         set source branch
     }
-    set stages [expr {max(0, round(($partition_clock_latency_ps - $register_delay) / $stage_delay))}]
+    set ideal [expr {max(0.0, ($partition_clock_latency_ps - $register_delay) / $stage_delay)}]
+    dict set tap_table $column [list [llength [dict get $column_registers $column]] $pin_arrival $register_delay \
+        $stage_delay [expr {int(floor($ideal))}] $source $input]
+}
+
+# stage counts
+# Each column takes the whole number of stages just below or above its own target. Of those
+# sixteen choices, the one whose mean over every unit register lies nearest the target wins,
+# because the port budgets count from that mean and flat timing counts from the mean over the
+# partitions' registers as well. Rounding each column alone left the mean 8 ps off.
+set best ""
+for {set choice 0} {$choice < 16} {incr choice} {
+    set total 0.0
+    set count 0
+    set stage_counts {}
+    dict for {column row} $tap_table {
+        lassign $row registers pin_arrival register_delay stage_delay low
+        set stages [expr {$low + (($choice >> $column) & 1)}]
+        lappend stage_counts $stages
+        set total [expr {$total + $registers * ($register_delay + $stages * $stage_delay)}]
+        incr count $registers
+    }
+    set error [expr {abs($total / $count - $partition_clock_latency_ps)}]
+    if {$best eq "" || $error < $best} {
+        set best $error
+        set chosen $stage_counts
+    }
+}
+puts [format "tap stages %s, unit register mean %.1f ps from the target" $chosen $best]
+
+dict for {column row} $tap_table {
+    lassign $row registers pin_arrival register_delay stage_delay low source input
+    set stages [lindex $chosen $column]
+    set head [$block findInst clk_tap_$column]
     [$head findITerm A] disconnect
     set net $input
     for {set stage 0} {$stage < $stages} {incr stage} {
         set net [clock_buffer $net "clk_tap_${column}_delay_$stage" $tap_delay_buffer [dict get $tap_sites $column]]
     }
     [$head findITerm A] connect $net
-    dict set tap_table $column [list [llength [dict get $column_registers $column]] $pin_arrival $register_delay $stage_delay $stages $source]
+    dict set tap_table $column [list $registers $pin_arrival $register_delay $stage_delay $stages $source]
 }
 
 # Timing again with the stages in, for the record

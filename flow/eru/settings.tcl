@@ -66,12 +66,15 @@ set synchronizer_first_stage {*.stage1$*}
 # clock trees
 # The trunk runs in the west margin, 1.5 um from the die edge, with a BUFx24 every 150 um.
 # Trunk and H-tree take SLVT, because 650 um of them must fit in the insertion budget
-# beside the partitions' own latency. Their wires take twice the width and spacing on M6
-# and M7. At 100 um steps on M4 and M5 the second pass spent 33 ps in each of nine buffers
-# and 5 to 36 ps in each wire, 392 ps to the partition pins.
+# beside the partitions' own latency. At 100 um steps on M4 and M5 the second pass spent
+# 33 ps in each of nine buffers and 5 to 36 ps in each wire, 392 ps to the partition pins.
+# The wires take three times the width and twice the spacing on M6 and M7. The deck forbids
+# an even multiple of the minimum width across a wire's end (M6.W.3, M7.W.3), which twice
+# the width broke at 20 short jogs on the third pass.
 set trunk_margin_x 1.5
 set trunk_step 150.0
-set trunk_rule {M6:M7 *2}
+set trunk_rule {M6:M7 *3}
+set trunk_spacing {M6:M7 *2}
 set trunk_buffer BUFx24_ASAP7_75t_SL
 set htree_buffer BUFx24_ASAP7_75t_SL
 # The unit's registers are clocked with the partitions' own: each tap puts the registers of
@@ -87,7 +90,9 @@ set clock_cluster_diameter 50
 
 # repair
 set repair_corners {SS FF}
-set setup_margin_ps 5
+# Flat timing counts the port budgets from the mean clock arrival over every register, which
+# lay up to 17 ps after the unit's own on the third pass (cell_ready read -3.9 ps there).
+set setup_margin_ps 10
 # Placement parasitics put a 42-load scan enable branch at 280 ps where extraction gave 396
 # against the 320 ps limit, so repair on them keeps a fifth of the limit in hand. A scan link
 # of 91 um from an SDFHx1 reached 330 ps once extracted, so the last repair at global route

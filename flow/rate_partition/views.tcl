@@ -19,36 +19,93 @@ read_spef $build/final.spef
 set ::clock_tree_built 1
 read_sdc_strict $sdc_views
 
-write_timing_model -library_name ${design}_$corner -cell_name $design $build/views/${design}_$corner.lib.tmp
+# clock edge at the pin
+# The unit's H-tree column buffers deliver the clock to our pin with these transitions
+# (third pass, extracted), and a sharper edge would put the internal clock about 7 ps early
+# at SS, which makes the view's hold values kinder than the unit's flat timing.
+set clock_transition_ps [dict get {SS 28 TT 23 FF 21} $corner]
+set_input_transition $clock_transition_ps [get_ports clk]
 
-# input transition limit
-# The setup and hold values hold for the input transition of views.sdc, so every data input
-# carries it as its max_transition, which the unit's repair and sign-off then keep.
-set view_input_transition_ps 100
-set file [open $build/views/${design}_$corner.lib.tmp r]
-set lines [split [read $file] \n]
-close $file
-set limited 0
-set pin ""
+# setup and hold against the input transition
+# write_timing_model gives each check one value, for the input transition of its session, and
+# a pin's transition moves every check by about a third of it (37 ps at 100 ps, at every pin
+# and corner). So the model is written once for each transition below, and each check
+# becomes a table over the constrained pin's transition, from which the unit looks up the
+# transition that it really delivers.
+set view_transitions_ps {0 25 50 100}
+set models {}
+foreach transition $view_transitions_ps {
+    set_input_transition $transition [all_inputs -no_clocks]
+    set file_name $build/views/${design}_${corner}_$transition.lib.tmp
+    write_timing_model -library_name ${design}_$corner -cell_name $design $file_name
+    set file [open $file_name r]
+    lappend models [split [read $file] \n]
+    close $file
+    file delete $file_name
+}
+
+# merged model, with max_transition on each data input
+# The tables end at 100 ps, so every data input carries that as its max_transition, which the
+# unit's repair and sign-off then keep.
+set view_input_transition_ps [lindex $view_transitions_ps end]
+set template view_input_transition
+set axis [join $view_transitions_ps ", "]
+set lines [lindex $models 0]
 set output {}
-foreach line $lines {
-    lappend output $line
+set limited 0
+set tables 0
+set pin ""
+set constraint 0
+for {set index 0} {$index < [llength $lines]} {incr index} {
+    set line [lindex $lines $index]
+    set others [lmap model [lrange $models 1 end] { lindex $model $index }]
+    if {[regexp {^(\s*)lu_table_template\(template_1\)} $line -> indent]} {
+        lappend output "${indent}lu_table_template($template) \{"
+        lappend output "$indent  variable_1 : constrained_pin_transition;"
+        lappend output "$indent  index_1(\"$axis\");"
+        lappend output "$indent\}"
+    }
     if {[regexp {^\s*bus\(} $line]} {
         set pin ""
     }
     regexp {^\s*pin\("([^"]+)"\)} $line -> pin
+    if {[regexp {^(\s*)(rise|fall)_constraint\(scalar\) \{$} $line -> indent edge]} {
+        lappend output "$indent${edge}_constraint($template) \{"
+        set constraint 1
+        continue
+    }
+    if {$constraint} {
+        set values {}
+        foreach text [concat [list $line] $others] {
+            if {![regexp {^(\s*)values\("([-0-9.eE]+)"\);$} $text -> indent value]} {
+                fail "unexpected constraint line in the timing model: $text"
+            }
+            lappend values $value
+        }
+        lappend output "${indent}index_1(\"$axis\");"
+        lappend output "${indent}values(\"[join $values ", "]\");"
+        incr tables
+        set constraint 0
+        continue
+    }
+    foreach other $others {
+        if {$other ne $line && ![string match {library (*} [string trim $line]]} {
+            fail "the timing models of $corner differ outside their checks: $line"
+        }
+    }
+    lappend output $line
     if {[regexp {^\s*direction : input;} $line] && $pin ne "" && $pin ni {clk VDD VSS}} {
         lappend output "      max_transition : $view_input_transition_ps;"
         incr limited
     }
 }
-if {!$limited} {
-    fail "no input pin found in the timing model"
+if {!$limited || !$tables} {
+    fail "no input pin or check found in the timing model"
 }
 set file [open $build/views/${design}_$corner.lib.tmp w]
 puts -nonewline $file [join $output \n]
 close $file
-puts "max_transition on $limited input pins"
+puts "max_transition on $limited input pins, $tables checks as tables over $axis ps"
 file rename -force $build/views/${design}_$corner.lib.tmp $build/views/${design}_$corner.lib
 
 if {$corner eq "SS"} {

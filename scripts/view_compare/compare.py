@@ -165,8 +165,9 @@ def plant(source, target, pin, check, kinder_ps):
         elif inside_pin and words.startswith("timing_type"):
             inside_setup = words.startswith(f"timing_type : {check}_")
         elif inside_pin and inside_setup and words.startswith("values("):
-            value = float(words[len('values("'):words.index('")')])
-            lines[index] = line.replace(words, f'values("{value - kinder_ps:.5f}");')
+            values = [float(value) for value in words[len('values("'):words.index('")')].split(",")]
+            lowered = ", ".join(f"{value - kinder_ps:.5f}" for value in values)
+            lines[index] = line.replace(words, f'values("{lowered}");')
             changed += 1
     if not changed:
         raise ReportError(f"{source} has no {check} arc at pin {pin}")
