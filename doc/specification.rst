@@ -723,7 +723,9 @@ on the channel centres at 126.5 µm and 379.5 µm from the west edge, and each
 partition pin is about 200 µm of wire from the spine centre.
 
 The trunk and the two H-tree branches have a BUFx24 every 150 µm and route on
-M6 and M7 at twice the width and spacing. On M4 and M5 with a buffer every
+M6 and M7 at three times the width and twice the spacing. Twice the width is
+not allowed there, since the deck forbids an even multiple of the minimum
+width across a wire's end (M6.W.3 and M7.W.3 at short jogs). On M4 and M5 with a buffer every
 100 µm, nine buffers of about 33 ps each put the partition pins at 392 ps
 (second full pass); the stage table of each pass is in its run record.
 
@@ -742,12 +744,19 @@ buffers beside the middle macro columns, hung the far leaves on up to 95 µm of
 unbuffered wire and spread the sinks over 97 ps. The register files have a
 root of their own beside the register root, one branch buffer for each macro
 column and a leaf buffer for each register file. The partition's timing-view
-session writes the mean latency from the ``clk`` pin to its 4,293 sinks
-(180.9 ps at SS on the third pass). In the unit each column has one tap buffer
-with a tree below it. BUFx4 delay stages ahead of the tap put the mean
-arrival of the column's registers that far behind its partition pins. A
-column whose tree is deeper than that by more than half a stage taps the
-H-tree branch ahead of its column buffer instead.
+session writes the mean latency from the ``clk`` pin to its 4,293 sinks,
+without derates and with the clock transition that the H-tree delivers
+(187.8 ps at SS on the fourth pass). In the unit each column has one tap
+buffer with a tree below it. BUFx4 delay stages ahead of the tap put the mean
+arrival of the column's registers that far behind its partition pins,
+measured without derates as well. Each column takes the whole number of
+stages just below or above its own target, and of those choices the unit
+takes the one whose mean over all its registers lies nearest the target,
+because the port budgets count from that mean. A column whose tree is deeper
+than the target by more than half a stage taps the H-tree branch ahead of its
+column buffer instead. A register that the tree builder hangs on a net that
+also drives the next level's buffers is moved behind a leaf buffer of its
+own.
 
 .. list-table:: Insertion delay at the slow corner
    :header-rows: 1

@@ -21,6 +21,29 @@ unset_dont_use [get_lib_cells [lmap cell $hold_cells { string cat */ $cell }]]
 
 pin_access
 global_route -congestion_iterations 30 -congestion_report_file $reports/8_congestion.rpt -verbose
+
+# guides of the trunk and H-tree
+# The incremental routes after repair rip up nets in crowded places. On the first run with
+# the wide rule one of them moved the west half of the centre trunk net onto 213 um of M4 at
+# the default width, outside the clock layers, and the west partition pins came 52 ps after
+# the east ones (flat skew 117 ps at SS). So the wide-rule nets keep the guides of this first
+# route, which the detailed router follows.
+set block [ord::get_db_block]
+set trunk_guides {}
+foreach net [$block getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule eq "NULL" || [$rule getName] ne "clock_trunk"} {
+        continue
+    }
+    dict set trunk_guides [$net getName] [lmap guide [$net getGuides] {
+        set box [$guide getBox]
+        list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+            [$guide isCongested] [$guide isConnectedToTerm]
+    }]
+}
+if {![dict size $trunk_guides]} {
+    fail "no net with the rule clock_trunk"
+}
 estimate_parasitics -global_routing
 report_corner_timing $repair_corners $reports/8_global_route_before_repair
 report_check_types -max_slew -max_capacitance -violators > $reports/8_global_route_electrical_before_repair.txt
@@ -58,6 +81,29 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/8_congestion_final_repair.rpt
 check_legal_placement
+
+set restored {}
+dict for {name entries} $trunk_guides {
+    set net [$block findNet $name]
+    set now [lmap guide [$net getGuides] {
+        set box [$guide getBox]
+        list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+            [$guide isCongested] [$guide isConnectedToTerm]
+    }]
+    if {[lsort $now] eq [lsort $entries]} {
+        continue
+    }
+    foreach guide [$net getGuides] {
+        odb::dbGuide_destroy $guide
+    }
+    foreach entry $entries {
+        lassign $entry layer via_layer x_min y_min x_max y_max congested to_term
+        set guide [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x_min $y_min $x_max $y_max] $congested]
+        $guide setIsConnectedToTerm $to_term
+    }
+    lappend restored $name
+}
+puts "wide-rule nets given their first guides again: [llength $restored] of [dict size $trunk_guides] ($restored)"
 
 estimate_parasitics -global_routing
 check_constraints $reports/8_global_route_check_setup.txt
