@@ -31,6 +31,11 @@ close $in
 if {[string match "*/opt/signoff*" $text]} {
     fail "$out still names the sign-off helper"
 }
+
+# write_sdc names a library cell by the library of the corner that this session loaded
+# (rate_partition_SS), which the views of the other corners do not carry.
+set corner_libraries [regsub -all "get_lib_cells \\{\[A-Za-z0-9_\]+_$corner/" $text "get_lib_cells \{*/" text]
+puts "library cells named for any corner: $corner_libraries"
 set file [open $out.tmp w]
 puts $file "# $design, mode [file rootname [file tail $mode_sdc]], written by OpenSTA (write_sdc) from $mode_sdc"
 puts $file "# on the routed layout with its extracted parasitics at $corner, by flow/common/mode_sdc.tcl"
