@@ -7,19 +7,20 @@ OWN_OUT := build/own_checks
 
 # Every part runs even when an earlier one fails, so that one run shows every miss; the
 # partition's run must be on record before the unit's, whose levels check reads it.
-# Each part leaves its exit status, and the signoff target fails on any nonzero one.
+# Each part leaves its exit status, and the signoff target fails on any nonzero one. The
+# shell runs with -e, so each command keeps its own status.
 signoff: signoff-eru own-checks own-checks-signoff
 	@cat $(SIGNOFF_OUT)/*.status $(OWN_OUT)/*.status
 	@! grep -qv '^0 ' $(SIGNOFF_OUT)/*.status $(OWN_OUT)/*.status
 
 signoff-rate_partition: rate_partition
 	@mkdir -p $(SIGNOFF_OUT)
-	$(SIGNOFF) run signoff/rate_partition.toml --out $(SIGNOFF_OUT)/rate_partition -j $(THREADS); \
-		echo "$$? rate_partition" > $(SIGNOFF_OUT)/rate_partition.status
+	status=0; $(SIGNOFF) run signoff/rate_partition.toml --out $(SIGNOFF_OUT)/rate_partition -j $(THREADS) || status=$$?; \
+		echo "$$status rate_partition" > $(SIGNOFF_OUT)/rate_partition.status
 
 signoff-eru: signoff-rate_partition eru check-power-sources
-	$(SIGNOFF) run signoff/eru.toml --out $(SIGNOFF_OUT)/eru -j $(ERU_THREADS); \
-		echo "$$? eru" > $(SIGNOFF_OUT)/eru.status
+	status=0; $(SIGNOFF) run signoff/eru.toml --out $(SIGNOFF_OUT)/eru -j $(ERU_THREADS) || status=$$?; \
+		echo "$$status eru" > $(SIGNOFF_OUT)/eru.status
 
 # The committed feed points are the ones that the bump stage wrote for this floorplan.
 check-power-sources: $(ERU_BUILD)/3_pdn.odb
