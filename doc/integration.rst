@@ -11,8 +11,8 @@ specification. Here we describe what the chip needs in order to place,
 power, clock, reset, test and time the two units.
 
 Figures from runs name their run. Unless noted, they come from the layouts of
-the third full pass (see the run records) and from the hand-off views built
-on those layouts. The outline and every pin position are read from the abstract,
+release 1.0 (see the run records) and from the hand-off views built on those
+layouts. The outline and every pin position are read from the abstract,
 so they follow the next floorplan without a change to this text.
 
 Views
@@ -122,22 +122,22 @@ skew that the port budgets allow.
      - unit timing model, no derate, rising edge (estimate)
      - runs
    * - SS
-     - 462.2 to 540.5 ps (limit 595 ps)
-     - 411.0 to 494.7 ps
-     - own check ``flat-timing`` of the third full pass, and ``eru_SS.lib``
+     - 463.1 to 550.4 ps (limit 595 ps)
+     - 416.1 to 510.4 ps
+     - own check ``flat-timing`` of release 1.0, and ``eru_SS.lib``
    * - TT
      - not run
-     - 335.3 to 403.0 ps
+     - 338.0 to 416.3 ps
      - ``eru_TT.lib``
    * - FF
-     - 326.5 to 380.6 ps
-     - 294.5 to 353.8 ps
-     - own check ``flat-timing`` of the third full pass, and ``eru_FF.lib``
+     - 323.8 to 392.0 ps
+     - 293.2 to 367.1 ps
+     - own check ``flat-timing`` of release 1.0, and ``eru_FF.lib``
 
-The skew over all registers of a unit, measured flat, is 78.3 ps at SS and
-54.1 ps at FF against a limit of 100 ps. The trunk and H-tree bring the
-partition clock pins to 306.9 to 319.5 ps at SS, and the partitions' own
-trees reach their sinks 144.8 to 204.7 ps after the pin.
+The skew over all registers of a unit, measured flat, is 87.3 ps at SS and
+68.3 ps at FF against a limit of 100 ps. The trunk and H-tree bring the
+partition clock pins to 304.6 to 329.1 ps at SS, and the partitions' own
+trees reach their sinks 152.0 to 211.3 ps after the pin.
 
 The model's figures have no derate and rest on the partition's timing view.
 The hand-off check compares them with flat timing under the same conditions
@@ -232,14 +232,14 @@ the package and the chip's own grid is not part of these figures.
    * - partition, ``VDD`` / ``VSS``
      - 0.6%
      - 0.30% / 0.53%
-     - partition sign-off, third full pass
+     - partition sign-off, release 1.0
    * - unit, ``VDD_RE`` / ``VSS`` / ``VDD_AON``
      - 1.8%
-     - 1.21% / 1.13% / 1.60%
-     - unit sign-off, third full pass
+     - 1.21% / 1.13% / 1.61%
+     - unit sign-off, release 1.0
 
-The unit draws 504.9 mW in the peak workload at SS (unit sign-off, third
-full pass).
+The unit draws 504.9 mW in the peak workload at SS (unit sign-off, release
+1.0).
 
 Power intent and sequence
 -------------------------
@@ -365,8 +365,8 @@ OpenSTA, compares the pins of the abstracts, the timing models, the netlists
 and the UPF at each level, places two units in an OpenROAD floorplan, reads
 both GDS files in KLayout, and compares the unit's timing model with flat
 timing on its boundary at SS and FF, each arc class within a tolerance that
-the check's own description derives. Its run on the layouts of the third
-full pass passed every step but the boundary comparison.
+the check's own description derives. Its run on the layouts of release 1.0
+passed every step but the boundary comparison at SS.
 
 .. list-table:: Unit model against flat timing, worst difference (model minus flat slack)
    :header-rows: 1
@@ -378,30 +378,28 @@ full pass passed every step but the boundary comparison.
      - FF
    * - input to register, setup
      - 18 ps
-     - +35.5 ps (``link_qdepth[165]``)
-     - +32.2 ps (``link_qdepth[165]``)
+     - -2.1 ps (``scan_in[12]``)
+     - -1.7 ps (``scan_in[14]``)
    * - input to register, hold
      - 4 ps
-     - -40.7 ps (``link_qdepth[165]``)
-     - -32.1 ps (``link_valid[11]``)
+     - -5.8 ps (``link_qdepth[329]``)
+     - -2.3 ps (``link_qdepth[329]``)
    * - register to output
      - 18 ps
-     - -16.1 ps
-     - -16.5 ps
+     - -7.0 ps
+     - -10.6 ps
    * - clock insertion
      - 15 ps
-     - -5.8 ps
-     - -2.0 ps
+     - +2.6 ps
+     - +0.4 ps
 
-The input arcs outside their tolerance end at the link input registers inside
-the partitions. The unit's model is written from the unit with the
-partitions as their timing views, whose setup and hold values stand for a
-100 ps transition at the partition pin and whose capture clock is the
-partition pin's, so the model gives those inputs up to 35.5 ps more setup
-slack and up to 40.7 ps less hold slack than flat timing. Until the views
-carry the partitions' own clock arrival, the chip should take 36 ps of setup
-margin on the link inputs, or time them flat. Every other arc class is
-within its tolerance.
+The hold arcs of the link inputs end at the link input registers inside the
+partitions. The partition's timing view takes the transition at its pin from
+an ideal source, while in the unit one net runs from the unit's driver
+through the pin into the partition's own wire, so at SS the unit's model
+gives those inputs up to 5.8 ps more hold slack than flat timing. The chip
+should keep 6 ps of hold margin on the link inputs at SS, or time them flat.
+Every other arc class is within its tolerance.
 
 What was not checked
 --------------------
@@ -411,13 +409,11 @@ What was not checked
   is an estimate, and so is every figure of the partition's and the unit's
   timing models and of the unit run that takes the partitions by their
   models, insertion delay included.
-* The unit is not signed off. One endpoint (``scan_in[28]`` into partition
-  7) misses setup by 2.8 ps at SS with the 25 ps that the unit adds at the
-  partition clock pins, one clock pin of the cell FIFO sees 81.2 ps at TT
-  against 60 ps, 20 DRC markers lie where the twice-width clock trunk jogs
-  on M6 and M7, and 1,378 DRC markers lie on the register files' LEF pins,
-  because the kit has no layout for that macro and the GDS draws its pins.
-  Flat timing at SS misses setup by 3.9 ps on ``cell_ready``.
+* The unit is not signed off: its sign-off run reads every check passed
+  but DRC, whose markers lie on the register files' LEF pins (846 M4.S.2 and 570 M4.W.5 in the sampled windows of release 1.0), because
+  the kit has no layout for that macro and sign-off judges its drawn pins
+  inside the hardened partitions. That row is a fault of the tool, and the
+  own check ``macro-pin-drc-unit`` holds every marker to those pins.
 * Flat timing at TT was not run, and the hand-off check compares models with
   flat timing at SS and FF only, in the functional mode.
 * The three SPEF files of a level come from one extraction, so the corners

@@ -6,8 +6,9 @@ The function runs (benches, coverage, mutants) are recorded in
 stage. Setup slack is at SS and hold slack at FF
 unless noted, in ps; area is the core or die area in um2, as named. The
 sign-off runs are recorded in `sign-off <signoff_first_pass.rst>`_ (first
-pass), `second full pass <second_pass.rst>`_ and `third full pass
-<third_pass.rst>`_, the views for the chip and their check in `hand-off views
+pass), `second full pass <second_pass.rst>`_, `third full pass
+<third_pass.rst>`_, `fourth full pass <fourth_pass.rst>`_ and `release 1.0
+<release_1_0.rst>`_, the views for the chip and their check in `hand-off views
 <handoff.rst>`_, and the other studies in `views against flat timing
 <views_against_flat.rst>`_, `ECO stage <eco_stage.rst>`_ and `unit channels
 <unit_channels.rst>`_.
@@ -141,3 +142,39 @@ pass), `second full pass <second_pass.rst>`_ and `third full pass
      - 0
      - 0 (router), 1,398 (DRC deck: 1,378 on the macros' pins, 20 on the clock trunk)
      - 161,297 (die)
+   * - `fourth full pass <fourth_pass.rst>`_, clean run of 13bb157
+     - rate_partition
+     - sign-off PASS
+     - +17.2 (sign-off)
+     - 0
+     - +4.6 (sign-off)
+     - 0
+     - 0 (router), 0 (DRC deck)
+     - 15,910 (core)
+   * - `fourth full pass <fourth_pass.rst>`_, clean run of 13bb157
+     - eru
+     - sign-off, with the ECO stage
+     - +7.9 (sign-off)
+     - 0
+     - +18.9 (sign-off)
+     - 0
+     - 0 (router), 1,416 (DRC deck, all on the macros' pins)
+     - 161,296 (die)
+   * - `release 1.0 <release_1_0.rst>`_
+     - rate_partition
+     - sign-off and ``--release`` PASS
+     - +17.2 (sign-off)
+     - 0
+     - +4.6 (sign-off)
+     - 0
+     - 0 (router), 0 (DRC deck)
+     - 15,910 (core)
+   * - `release 1.0 <release_1_0.rst>`_
+     - eru
+     - sign-off OPEN (DRC tool row), ``--release`` FAIL on it
+     - +9.7 (sign-off)
+     - 0
+     - +18.9 (sign-off)
+     - 0
+     - 0 (router), 1,416 (DRC deck, all on the macros' pins)
+     - 161,296 (die)
