@@ -2,6 +2,7 @@
 source flow/eru/settings.tcl
 source flow/common/platform.tcl
 source flow/common/openroad.tcl
+source flow/common/capacitance_ranges.tcl
 source flow/eru/unit.tcl
 
 set build $::env(BUILD_DIR)
@@ -21,6 +22,7 @@ if {![file exists $build/final.spef]} {
 read_spef $build/final.spef
 set ::clock_tree_built 1
 read_sdc_strict $sdc_views
+set capacitance_ranges [input_capacitance_ranges]
 
 set model $views/${design}_$corner.lib
 write_timing_model -library_name ${design}_$corner -cell_name $design $model.tmp
@@ -226,6 +228,8 @@ foreach {range block_range name_range} [regexp -all -inline -indices $output_pat
 lappend pieces [string range $text $position end]
 set text [join $pieces ""]
 puts "clock-to-output tables set from the layout: $rewritten, at loads $loads fF"
+set text [set_capacitance_ranges $text $capacitance_ranges]
+puts "capacitance ranges on [dict size $capacitance_ranges] input pins"
 set out [open $model.tmp w]
 puts -nonewline $out $text
 close $out

@@ -14,7 +14,7 @@ HANDOFF_OPENROAD = timeout $(STAGE_TIMEOUT) $(OPENROAD) -no_init -no_splash -thr
 # unit's stages and a new one would rerun the flow from global placement.
 ERU_VIEWS := $(ERU_BUILD)/views
 ERU_VIEWS_SDC := constraints/views/eru.sdc
-ERU_VIEWS_INPUTS := flow/eru/views.tcl $(ERU_VIEWS_SDC) $(ERU_SDC) $(ERU_SETTINGS) $(ERU_UNIT_TCL) $(COMMON_TCL)
+ERU_VIEWS_INPUTS := flow/eru/views.tcl flow/common/capacitance_ranges.tcl $(ERU_VIEWS_SDC) $(ERU_SDC) $(ERU_SETTINGS) $(ERU_UNIT_TCL) $(COMMON_TCL)
 
 $(ERU_VIEWS)/eru_%.lib: $(ERU_BUILD)/final.odb $(ERU_PARTITION_LIBS) $(ERU_VIEWS_INPUTS)
 	@mkdir -p $(ERU_VIEWS)

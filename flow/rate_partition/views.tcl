@@ -2,6 +2,7 @@
 source flow/rate_partition/settings.tcl
 source flow/common/platform.tcl
 source flow/common/openroad.tcl
+source flow/common/capacitance_ranges.tcl
 
 set build $::env(BUILD_DIR)
 set corner $::env(VIEW_CORNER)
@@ -18,6 +19,7 @@ if {![file exists $build/final.spef]} {
 read_spef $build/final.spef
 set ::clock_tree_built 1
 read_sdc_strict $sdc_views
+set capacitance_ranges [input_capacitance_ranges]
 
 # clock edge at the pin
 # The unit's H-tree column buffers deliver the clock to our pin with these transitions
@@ -103,9 +105,10 @@ if {!$limited || !$tables} {
     fail "no input pin or check found in the timing model"
 }
 set file [open $build/views/${design}_$corner.lib.tmp w]
-puts -nonewline $file [join $output \n]
+puts -nonewline $file [set_capacitance_ranges [join $output \n] $capacitance_ranges]
 close $file
 puts "max_transition on $limited input pins, $tables checks as tables over $axis ps"
+puts "capacitance ranges on [dict size $capacitance_ranges] input pins"
 file rename -force $build/views/${design}_$corner.lib.tmp $build/views/${design}_$corner.lib
 
 if {$corner eq "SS"} {
