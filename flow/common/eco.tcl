@@ -1,19 +1,24 @@
 # Procedures of the ECO stage on the routed database, shared by both levels
 
-# Worst setup and hold slack (ps) and the count of endpoints under zero, at each corner
-proc eco_timing {corners} {
+# Worst setup and hold slack (ps) at each corner, and the count of endpoints whose slack lies
+# under the margin (ps) of its side. A level whose flow timing differs from sign-off's by a few
+# ps passes its margins here, so that such an endpoint is repaired rather than left at zero.
+proc eco_timing {corners {setup_margin 0} {hold_margin 0}} {
     set figures {}
     foreach corner $corners {
-        foreach side {max min} name {setup hold} {
-            # Each search frees the one before, so its result is read at once.
+        foreach side {max min} name {setup hold} margin [list $setup_margin $hold_margin] {
+            # Each search frees the one before, so its result is read at once. The search gives
+            # one path a group, and the worst of them is the corner's worst slack.
             set paths [find_timing_paths -path_delay $side -scenes $corner -group_path_count 1]
             if {![llength $paths]} {
                 fail "no timed $side paths at corner $corner"
             }
-            dict set figures $corner $name [sta::time_sta_ui [[lindex $paths 0] slack]]
-            set misses [find_timing_paths -path_delay $side -scenes $corner -slack_max 0 \
+            set worst [tcl::mathfunc::min {*}[lmap path $paths { sta::time_sta_ui [$path slack] }]]
+            dict set figures $corner $name $worst
+            set misses [find_timing_paths -path_delay $side -scenes $corner -slack_max $margin \
                 -group_path_count 100000 -endpoint_path_count 1]
             dict set figures $corner ${name}_misses [llength $misses]
+            dict set figures $corner ${name}_margin $margin
         }
     }
     return $figures
@@ -268,6 +273,9 @@ proc eco_report_timing {file title figures electrical} {
         puts $file [format "  %-8s %14.1f %14d %14.1f %14d" $corner [dict get $values setup] \
             [dict get $values setup_misses] [dict get $values hold] [dict get $values hold_misses]]
     }
+    set values [lindex [dict values $figures] 0]
+    puts $file [format "  misses: endpoints under %g ps of setup slack and under %g ps of hold slack" \
+        [dict get $values setup_margin] [dict get $values hold_margin]]
     lassign $electrical count listing
     puts $file "  slew and capacitance violators: $count"
     if {$count} {

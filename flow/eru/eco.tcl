@@ -30,7 +30,12 @@ set_dont_use $dont_use
 unset_dont_use [get_lib_cells [lmap cell $hold_cells { string cat */ $cell }]]
 
 # findings on the routed parasitics
-set before [eco_timing $repair_corners]
+# An endpoint within the flow's margins counts as a miss. On the extraction of commit 6eb8ebd
+# the flow read +1.45 ps from cell_ready to u_cell_fifo.cell_data[78] at SS and sign-off -1.56
+# ps, because sign-off's timing put the port budget's reference clock pin 3 ps later (another
+# register: 509.1 ps against 506.1 ps in the flow), and the stage had passed the layout through
+# untouched.
+set before [eco_timing $repair_corners $setup_margin_ps $hold_margin_ps]
 set before_electrical [eco_electrical]
 eco_report_timing $report "before, on the extraction of 9_route.odb" $before $before_electrical
 set fillers [eco_filler_count]
@@ -66,7 +71,7 @@ set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 # setup, if the hold buffers cost it
 set setup_misses 0
-dict for {corner values} [eco_timing $repair_corners] {
+dict for {corner values} [eco_timing $repair_corners $setup_margin_ps $hold_margin_ps] {
     incr setup_misses [dict get $values setup_misses]
 }
 if {$setup_misses} {
