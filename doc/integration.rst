@@ -394,12 +394,47 @@ passed every step but the boundary comparison at SS.
      - +0.4 ps
 
 The hold arcs of the link inputs end at the link input registers inside the
-partitions. The partition's timing view takes the transition at its pin from
-an ideal source, while in the unit one net runs from the unit's driver
-through the pin into the partition's own wire, so at SS the unit's model
-gives those inputs up to 5.8 ps more hold slack than flat timing. The chip
-should keep 6 ps of hold margin on the link inputs at SS, or time them flat.
-Every other arc class is within its tolerance.
+partitions. In release 1.0 the partition's timing model gave each input pin
+one capacitance, its net's late total, so the unit drove its partition pins
+with the late load on hold paths too, and at SS the unit's model gave those
+inputs up to 5.8 ps more hold slack than flat timing. A chip that uses the
+views of release 1.0 should keep 6 ps of hold margin on the link inputs at
+SS, or time them flat. Every other arc class is within its tolerance.
+
+From commit 6eb8ebd on, every input pin of both levels' timing models
+carries ``rise_capacitance_range`` and ``fall_capacitance_range`` from its
+net's early to its late total. On the layouts of the fifth pass (run B,
+commit 15dd17e, not a release) the hand-off check passes every step; the
+unit's model less flat timing reads, at SS and FF:
+
+.. list-table:: Unit model against flat timing, fifth pass, worst difference (model minus flat)
+   :header-rows: 1
+   :widths: 34 14 26 26
+
+   * - arc class
+     - tolerance
+     - SS
+     - FF
+   * - input to register, setup
+     - 18 ps
+     - -1.9 ps (``scan_in[30]``)
+     - -1.3 ps (``scan_in[15]``)
+   * - input to register, hold
+     - 4 ps
+     - +1.7 ps (``scan_in[12]``); kindest -0.3 ps (``link_valid[20]``)
+     - +1.5 ps (``scan_in[28]``); kindest -0.4 ps (``link_valid[20]``)
+   * - register to output
+     - 18 ps
+     - -8.8 ps
+     - -12.9 ps
+   * - clock insertion
+     - 15 ps
+     - +2.2 ps
+     - +0.4 ps
+
+The partition's model still takes the transition at its pin from an ideal
+source, where in the unit one net runs from the unit's driver through the
+pin into the partition's own wire; that part was not separated.
 
 What was not checked
 --------------------

@@ -7,9 +7,10 @@ stage. Setup slack is at SS and hold slack at FF
 unless noted, in ps; area is the core or die area in um2, as named. The
 sign-off runs are recorded in `sign-off <signoff_first_pass.rst>`_ (first
 pass), `second full pass <second_pass.rst>`_, `third full pass
-<third_pass.rst>`_, `fourth full pass <fourth_pass.rst>`_ and `release 1.0
-<release_1_0.rst>`_, the views for the chip and their check in `hand-off views
-<handoff.rst>`_, and the other studies in `views against flat timing
+<third_pass.rst>`_, `fourth full pass <fourth_pass.rst>`_, `release 1.0
+<release_1_0.rst>`_ and `fifth pass <fifth_pass.rst>`_, the views for the
+chip and their check in `hand-off views <handoff.rst>`_ and `hand-off hold
+<handoff_hold.rst>`_, and the other studies in `views against flat timing
 <views_against_flat.rst>`_, `ECO stage <eco_stage.rst>`_ and `unit channels
 <unit_channels.rst>`_.
 
@@ -177,4 +178,31 @@ pass), `second full pass <second_pass.rst>`_, `third full pass
      - +18.9 (sign-off)
      - 0
      - 0 (router), 1,416 (DRC deck, all on the macros' pins)
+     - 161,296 (die)
+   * - `fifth pass <fifth_pass.rst>`_, run A (6eb8ebd)
+     - eru
+     - sign-off FAIL on setup; the ECO stage found nothing under zero
+     - -1.6 (sign-off)
+     - -8.2
+     - +6.2 (sign-off)
+     - 0
+     - 0 (router), 1,416 (DRC deck, all on the macros' pins)
+     - 161,296 (die)
+   * - `fifth pass <fifth_pass.rst>`_, run B (15dd17e)
+     - rate_partition
+     - sign-off and ``--release`` PASS (the release 1.0 layout)
+     - +17.2 (sign-off)
+     - 0
+     - +4.6 (sign-off)
+     - 0
+     - 0 (router), 0 (DRC deck)
+     - 15,910 (core)
+   * - `fifth pass <fifth_pass.rst>`_, run B (15dd17e)
+     - eru
+     - sign-off FAIL on one routing marker, DRC tool row open
+     - +12.7 (sign-off)
+     - 0
+     - +19.5 (sign-off)
+     - 0
+     - 0 (router), 1 (sign-off's routing check), 1,416 (DRC deck, all on the macros' pins)
      - 161,296 (die)

@@ -1,28 +1,28 @@
 name,figure,value
 eru,bench_rates_per_interval,4096
-eru,cell_area_um2,5798.74
+eru,cell_area_um2,5823.25
 eru,core_area_um2,160255
 eru,die_area_um2,161296
 eru,excepted_endpoints,328
 eru,exceptions,12
-eru,hold_slack_ns,0.02
+eru,hold_slack_ns,0.019483
 eru,max_delays_ns,1.2047
 eru,period_ns,1.2047
-eru,power_mw,505.728
-eru,setup_slack_ns,-0.002842
+eru,power_mw,504.884
+eru,setup_slack_ns,0.012704
 eru,synth_cells,29336
 eru,timed_endpoints,68048
-eru,wire_length_um,347206
+eru,wire_length_um,346867
 rate_partition,bench_rates_per_interval,512
-rate_partition,cell_area_um2,4987.53
+rate_partition,cell_area_um2,4988.33
 rate_partition,core_area_um2,15910.4
 rate_partition,die_area_um2,16184.2
 rate_partition,excepted_endpoints,0
 rate_partition,exceptions,6
-rate_partition,hold_slack_ns,0.004942
+rate_partition,hold_slack_ns,0.00456
 rate_partition,period_ns,1.2047
-rate_partition,power_mw,61.7679
-rate_partition,setup_slack_ns,0.012848
+rate_partition,power_mw,61.7641
+rate_partition,setup_slack_ns,0.01724
 rate_partition,synth_cells,34135
 rate_partition,timed_endpoints,28368
-rate_partition,wire_length_um,200102
+rate_partition,wire_length_um,200237
