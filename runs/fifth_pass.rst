@@ -207,6 +207,28 @@ At SS unless noted:
      - pass
      - pass
 
+Verdicts of run B
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - verdict
+   * - partition, ``make signoff``
+     - ``SIGNOFF PASS rate_partition``: 27 passed (lock N/A in the cloned folder)
+   * - partition, ``--record`` and ``--release`` (project checkout)
+     - ``SIGNOFF PASS rate_partition``: 27 and 28 passed, lock compared and passed
+   * - unit, ``make signoff``
+     - killed for memory during DRC (see How it was built)
+   * - unit, ``--record`` (project checkout)
+     - ``SIGNOFF FAIL eru``: 27 passed; failed: routing; open: drc (tool row)
+   * - unit, ``--release`` (project checkout, 27.2 min)
+     - ``SIGNOFF FAIL eru``: 28 passed, lock included; failed: routing, drc
+
+The routing row of ``signoff/pending`` was added after both unit runs, so
+both read the routing check as failed, and no run has read the row yet.
+
 Pictures
 --------
 
