@@ -723,13 +723,9 @@ on the channel centres at 126.5 µm and 379.5 µm from the west edge, and each
 partition pin is about 200 µm of wire from the spine centre.
 
 The trunk and the two H-tree branches have a BUFx24 every 150 µm and route on
-M6 and M7 at three times the width and three times the spacing. Twice the
-width is not allowed there, since the deck forbids an even multiple of the
-minimum width across a wire's end (M6.W.3 and M7.W.3 at short jogs). The
-technology LEF asks 72 nm beside a wire wider than 33 nm on these layers, and
-the router keeps other nets only the rule's own spacing away from a wire that
-carries the rule, so the rule's spacing is 96 nm, not twice the minimum
-(64 nm). On M4 and M5 with a buffer every
+M6 and M7 at three times the width and twice the spacing. Twice the width is
+not allowed there, since the deck forbids an even multiple of the minimum
+width across a wire's end (M6.W.3 and M7.W.3 at short jogs). On M4 and M5 with a buffer every
 100 µm, nine buffers of about 33 ps each put the partition pins at 392 ps
 (second full pass); the stage table of each pass is in its run record.
 

@@ -68,18 +68,13 @@ set synchronizer_first_stage {*.stage1$*}
 # Trunk and H-tree take SLVT, because 650 um of them must fit in the insertion budget
 # beside the partitions' own latency. At 100 um steps on M4 and M5 the second pass spent
 # 33 ps in each of nine buffers and 5 to 36 ps in each wire, 392 ps to the partition pins.
-# The wires take three times the width and three times the spacing on M6 and M7. The deck
-# forbids an even multiple of the minimum width across a wire's end (M6.W.3, M7.W.3), which
-# twice the width broke at 20 short jogs on the third pass. The technology LEF's spacing table
-# asks 72 nm beside any M6 or M7 wire wider than 33 nm, and the router keeps other nets only
-# the rule's own spacing away from a wire that carries the rule: at twice the spacing (64 nm)
-# the fifth pass's ECO route left a VIA67 of a tap net 64 nm from a 96 nm trunk wire, which
-# the router accepted and sign-off's routing check did not. Three times (96 nm) covers the
-# table and blocks no more tracks than 72 nm would.
+# The wires take three times the width and twice the spacing on M6 and M7. The deck forbids
+# an even multiple of the minimum width across a wire's end (M6.W.3, M7.W.3), which twice
+# the width broke at 20 short jogs on the third pass.
 set trunk_margin_x 1.5
 set trunk_step 150.0
 set trunk_rule {M6:M7 *3}
-set trunk_spacing {M6:M7 *3}
+set trunk_spacing {M6:M7 *2}
 set trunk_buffer BUFx24_ASAP7_75t_SL
 set htree_buffer BUFx24_ASAP7_75t_SL
 # The unit's registers are clocked with the partitions' own: each tap puts the registers of
