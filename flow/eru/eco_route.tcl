@@ -19,20 +19,55 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clo
 # where the technology LEF's spacing table asks 72 nm. The router's own check does not hold
 # that table against a wire that carries a non-default rule, so it counted no violation. Each
 # clock net that still has its wires is routed as FIXED, which the router does not rip up, and
-# goes back to ROUTED after the route; a held net whose wire changed fails the stage.
-proc eco_wire_print {net} {
-    set wire [$net getWire]
-    set print {}
-    for {set i 0} {$i < [$wire length]} {incr i} {
-        lappend print [$wire getOpcode $i] [$wire getData $i]
+# goes back to ROUTED after the route; a held net whose geometry changed fails the stage. The
+# router writes the held nets of the tree builder's rules again with a rule on every path, so
+# the wires are compared by geometry, not by their encoding.
+
+# A wire's geometry as a sorted list of segments and vias: each path segment with its layer,
+# its width (the rule's where the path carries one, else the layer's) and its end points and
+# extensions; each via with its name and place. The encoding's order and a rule that repeats
+# the width already in force do not show.
+proc eco_wire_geometry {net} {
+    set decoder [odb::dbWireDecoder]
+    $decoder begin [$net getWire]
+    set shapes {}
+    set last {}
+    set width 0
+    while {1} {
+        set op [$decoder next]
+        if {$op == $::odb::dbWireDecoder_END_DECODE} {
+            break
+        } elseif {$op == $::odb::dbWireDecoder_PATH || $op == $::odb::dbWireDecoder_JUNCTION
+                  || $op == $::odb::dbWireDecoder_SHORT} {
+            set layer [$decoder getLayer]
+            set width [$layer getWidth]
+            set last {}
+        } elseif {$op == $::odb::dbWireDecoder_RULE} {
+            set width [[$decoder getRule] getWidth]
+        } elseif {$op == $::odb::dbWireDecoder_POINT || $op == $::odb::dbWireDecoder_POINT_EXT} {
+            set point [expr {$op == $::odb::dbWireDecoder_POINT ? [$decoder getPoint] : [$decoder getPoint_ext]}]
+            set name [[$decoder getLayer] getName]
+            if {[llength $last] && [lindex $last 0] eq $name} {
+                set ends [lsort [list [lrange $last 1 end] $point]]
+                lappend shapes [list segment $name $width {*}$ends]
+            }
+            set last [list $name {*}$point]
+        } elseif {$op == $::odb::dbWireDecoder_TECH_VIA || $op == $::odb::dbWireDecoder_VIA} {
+            set via [expr {$op == $::odb::dbWireDecoder_VIA ? [$decoder getVia] : [$decoder getTechVia]}]
+            lappend shapes [list via [$via getName] {*}[lrange $last 1 2]]
+            set last [list [[$decoder getLayer] getName] {*}[lrange $last 1 2]]
+        } elseif {$op == $::odb::dbWireDecoder_RECT} {
+            lappend shapes [list rect [[$decoder getLayer] getName] {*}[lrange $last 1 2]]
+        }
     }
-    return $print
+    return [lsort -unique $shapes]
 }
+
 set block [ord::get_db_block]
 set held {}
 foreach net [$block getNets] {
     if {[$net getSigType] eq "CLOCK" && [$net getWire] ne "NULL"} {
-        dict set held [$net getName] [eco_wire_print $net]
+        dict set held [$net getName] [eco_wire_geometry $net]
         $net setWireType FIXED
     }
 }
@@ -42,7 +77,7 @@ proc eco_release_held {held} {
     dict for {name print} $held {
         set net [$block findNet $name]
         $net setWireType ROUTED
-        if {[$net getWire] eq "NULL" || [eco_wire_print $net] ne $print} {
+        if {[$net getWire] eq "NULL" || [eco_wire_geometry $net] ne $print} {
             lappend changed $name
         }
     }
