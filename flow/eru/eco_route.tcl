@@ -25,14 +25,17 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clo
 
 # A wire's geometry as a sorted list of segments and vias: each path segment with its layer,
 # its width (the rule's where the path carries one, else the layer's) and its end points and
-# extensions; each via with its name and place. The encoding's order and a rule that repeats
-# the width already in force do not show.
+# extensions; each via with its name and place; and the number of patch rectangles on each
+# layer, since a patch is stored as offsets from whichever point the encoding puts before it
+# and the decoder gives those offsets to Tcl only through output arguments. The encoding's
+# order and a rule that repeats the width already in force do not show.
 proc eco_wire_geometry {net} {
     set decoder [odb::dbWireDecoder]
     $decoder begin [$net getWire]
     set shapes {}
     set last {}
     set width 0
+    set rects {}
     while {1} {
         set op [$decoder next]
         if {$op == $::odb::dbWireDecoder_END_DECODE} {
@@ -57,8 +60,11 @@ proc eco_wire_geometry {net} {
             lappend shapes [list via [$via getName] {*}[lrange $last 1 2]]
             set last [list [[$decoder getLayer] getName] {*}[lrange $last 1 2]]
         } elseif {$op == $::odb::dbWireDecoder_RECT} {
-            lappend shapes [list rect [[$decoder getLayer] getName] {*}[lrange $last 1 2]]
+            dict incr rects [[$decoder getLayer] getName]
         }
+    }
+    dict for {name count} $rects {
+        lappend shapes [list rects $name $count]
     }
     return [lsort -unique $shapes]
 }
@@ -108,7 +114,8 @@ set changed [eco_release_held $held]
 puts $report "clock nets held with their wires: [dict size $held], changed by the route: [llength $changed]"
 if {[llength $changed]} {
     close $report
-    fail "the route changed the wires of held clock nets: [join [lrange $changed 0 9] {, }]"
+    save_checkpoint $build/9_eco_failed.odb
+    fail "the route changed the wires of held clock nets (layout in 9_eco_failed.odb): [join [lrange $changed 0 9] {, }]"
 }
 set violations [report_route_result $reports/9_eco_route.txt $reports/9_eco_drc.rpt]
 
