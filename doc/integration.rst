@@ -432,6 +432,38 @@ unit's model less flat timing reads, at SS and FF:
      - +2.2 ps
      - +0.4 ps
 
+Release 1.1 (commit 8ca2043, built from an empty folder; the run record
+gives the details) rebuilt both levels with the same floorplans and views.
+On its layouts flat timing puts ``clk`` at 456.2 to 533.6 ps at SS and 318.0
+to 376.0 ps at FF, with 77.4 ps and 58.0 ps of skew over all registers; the
+partition clock pins sit at 297.8 to 312.4 ps at SS (unit trunk report). The
+hand-off check passes every step:
+
+.. list-table:: Unit model against flat timing, release 1.1, worst difference (model minus flat)
+   :header-rows: 1
+   :widths: 34 14 26 26
+
+   * - arc class
+     - tolerance
+     - SS
+     - FF
+   * - input to register, setup
+     - 18 ps
+     - -2.0 ps (``scan_in[15]``)
+     - -1.3 ps (``scan_in[14]``)
+   * - input to register, hold
+     - 4 ps
+     - +1.9 ps (``scan_in[15]``)
+     - +1.5 ps (``scan_in[28]``)
+   * - register to output
+     - 18 ps
+     - -8.5 ps
+     - -12.6 ps
+   * - clock insertion, earliest and latest sink
+     - 15 ps
+     - +2.2 and +0.6 ps
+     - +0.0 and +0.4 ps
+
 The partition's model still takes the transition at its pin from an ideal
 source, where in the unit one net runs from the unit's driver through the
 pin into the partition's own wire; that part was not separated.
@@ -445,7 +477,7 @@ What was not checked
   timing models and of the unit run that takes the partitions by their
   models, insertion delay included.
 * The unit is not signed off: its sign-off run reads every check passed
-  but DRC, whose markers lie on the register files' LEF pins (846 M4.S.2 and 570 M4.W.5 in the sampled windows of release 1.0), because
+  but DRC, whose markers lie on the register files' LEF pins (846 M4.S.2 and 570 M4.W.5 in the sampled windows of release 1.0, and the same in release 1.1), because
   the kit has no layout for that macro and sign-off judges its drawn pins
   inside the hardened partitions. That row is a fault of the tool, and the
   own check ``macro-pin-drc-unit`` holds every marker to those pins.
