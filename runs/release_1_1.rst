@@ -42,8 +42,10 @@ partition's sign-off run ran in each ``make signoff`` and passed each time.
 folder, so that the lock was compared: on the partition at commit 8d9d250,
 whose partition files and sign-off configuration are those of 8ca2043, and
 on the unit at commit 8ca2043, beside the unit's run of ``make signoff``.
-``signoff run --record`` was not run for this release, for want of time, so
-``runs/signoff.csv`` still holds the fifth pass's figures.
+``signoff run --record`` then ran on both levels at 8ca2043 and wrote
+``runs/signoff.csv`` (partition ``SIGNOFF PASS``, 13 figures, the same
+values as the fifth pass's; unit ``SIGNOFF OPEN`` on the DRC tool row, 14
+figures).
 
 .. list-table:: Time each level took
    :header-rows: 1

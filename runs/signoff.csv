@@ -1,18 +1,18 @@
 name,figure,value
 eru,bench_rates_per_interval,4096
-eru,cell_area_um2,5823.25
+eru,cell_area_um2,5804.11
 eru,core_area_um2,160255
 eru,die_area_um2,161296
 eru,excepted_endpoints,328
 eru,exceptions,12
-eru,hold_slack_ns,0.019483
+eru,hold_slack_ns,0.015582
 eru,max_delays_ns,1.2047
 eru,period_ns,1.2047
-eru,power_mw,504.884
-eru,setup_slack_ns,0.012704
+eru,power_mw,504.873
+eru,setup_slack_ns,0.012198
 eru,synth_cells,29336
 eru,timed_endpoints,68048
-eru,wire_length_um,346867
+eru,wire_length_um,346721
 rate_partition,bench_rates_per_interval,512
 rate_partition,cell_area_um2,4988.33
 rate_partition,core_area_um2,15910.4
