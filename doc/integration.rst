@@ -436,10 +436,12 @@ Release 1.1 (commit 8ca2043, built from an empty folder; the run record
 gives the details) rebuilt both levels with the same floorplans and views.
 On its layouts flat timing puts ``clk`` at 456.2 to 533.6 ps at SS and 318.0
 to 376.0 ps at FF, with 77.4 ps and 58.0 ps of skew over all registers; the
-partition clock pins sit at 297.8 to 312.4 ps at SS (unit trunk report). The
-hand-off check passes every step:
+partition clock pins sit at 297.8 to 312.4 ps at SS (unit trunk report).
+Release 1.2 (commit 3ddd22c), built at that one commit from an empty
+folder, has the same netlists, timing views and figures. The hand-off check
+passes every step in both:
 
-.. list-table:: Unit model against flat timing, release 1.1, worst difference (model minus flat)
+.. list-table:: Unit model against flat timing, releases 1.1 and 1.2, worst difference (model minus flat)
    :header-rows: 1
    :widths: 34 14 26 26
 
@@ -477,7 +479,7 @@ What was not checked
   timing models and of the unit run that takes the partitions by their
   models, insertion delay included.
 * The unit is not signed off: its sign-off run reads every check passed
-  but DRC, whose markers lie on the register files' LEF pins (846 M4.S.2 and 570 M4.W.5 in the sampled windows of release 1.0, and the same in release 1.1), because
+  but DRC, whose markers lie on the register files' LEF pins (846 M4.S.2 and 570 M4.W.5 in the sampled windows of release 1.0, and the same in releases 1.1 and 1.2), because
   the kit has no layout for that macro and sign-off judges its drawn pins
   inside the hardened partitions. That row is a fault of the tool, and the
   own check ``macro-pin-drc-unit`` holds every marker to those pins.

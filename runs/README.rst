@@ -8,8 +8,8 @@ unless noted, in ps; area is the core or die area in um2, as named. The
 sign-off runs are recorded in `sign-off <signoff_first_pass.rst>`_ (first
 pass), `second full pass <second_pass.rst>`_, `third full pass
 <third_pass.rst>`_, `fourth full pass <fourth_pass.rst>`_, `release 1.0
-<release_1_0.rst>`_, `fifth pass <fifth_pass.rst>`_ and `release 1.1
-<release_1_1.rst>`_, the views for the
+<release_1_0.rst>`_, `fifth pass <fifth_pass.rst>`_, `release 1.1
+<release_1_1.rst>`_ and `release 1.2 <release_1_2.rst>`_, the views for the
 chip and their check in `hand-off views <handoff.rst>`_ and `hand-off hold
 <handoff_hold.rst>`_, and the other studies in `views against flat timing
 <views_against_flat.rst>`_, `ECO stage <eco_stage.rst>`_, `unit channels
@@ -220,6 +220,24 @@ chip and their check in `hand-off views <handoff.rst>`_ and `hand-off hold
    * - `release 1.1 <release_1_1.rst>`_ (8ca2043, flow of 36d794e)
      - eru
      - ``--release`` FAIL on the DRC tool row alone; ``make signoff`` FAIL on the pending routing row it closed
+     - +12.2 (sign-off)
+     - 0
+     - +15.6 (sign-off)
+     - 0
+     - 0 (router), 0 (sign-off's routing check), 1,416 (DRC deck, all on the macros' pins)
+     - 161,296 (die)
+   * - `release 1.2 <release_1_2.rst>`_ (3ddd22c)
+     - rate_partition
+     - ``make -j2 signoff`` from an empty folder, sign-off and ``--release`` PASS
+     - +17.2 (sign-off)
+     - 0
+     - +4.6 (sign-off)
+     - 0
+     - 0 (router), 0 (DRC deck)
+     - 15,910 (core)
+   * - `release 1.2 <release_1_2.rst>`_ (3ddd22c)
+     - eru
+     - ``make -j2 signoff`` from an empty folder, sign-off OPEN on the DRC tool row alone (second invocation; the first lost its routing check to the out-of-memory killer)
      - +12.2 (sign-off)
      - 0
      - +15.6 (sign-off)

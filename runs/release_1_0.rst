@@ -22,9 +22,9 @@ hand-off SDC writer, the pending rows and the sign-off recipe and no stage
 that had run; the make that was running kept the recipes of da5ebb0, and the
 hand-off SDC and both sign-off runs read the files of 312059d. ``signoff run
 --release`` then ran on both levels from that folder, beside the unit's run
-of ``make signoff``. The folder's ``../shared/lock`` does not exist, so the
-lock check reads N/A there; the project's copies of the locked limits pass
-``signoff lock`` in the project's own checkout.
+of ``make signoff``. That folder has no locked limits beside it, so
+the lock check reads N/A there; the project's copies of the locked limits
+pass ``signoff lock`` in the project's own checkout.
 
 .. list-table:: Time each level took
    :header-rows: 1
