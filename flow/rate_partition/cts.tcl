@@ -12,11 +12,12 @@ set_parasitic_estimates
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_clock_layer
 set_dont_use $dont_use
 
-# register files off the clock net
-# The tree builder would give the twelve register files a macro tree of their own, clocked
-# well before the flops. They are taken off the net here and hung on the register tree below.
-set macro_clock_pins [detach_macro_clocks $macro_name {wclk rclk}]
-puts "took [llength $macro_clock_pins] register file clock pins off the clock net"
+# register files' port gates off the clock net
+# The tree builder would give the 24 gates of the register files a macro tree of their own,
+# clocked well before the flops. They are taken off the net here, each moved beside the
+# clock pin that it drives, and hung on a root of their own below.
+set macro_gates [detach_macro_gates $macro_name {wclk rclk}]
+puts "took [llength $macro_gates] register file port gates off the clock net"
 
 # The tree builder keeps the level buffers out of the macro columns by default, which stacked
 # all four of them beside the centre columns and left 60 to 90 um of unbuffered wire to the
@@ -150,10 +151,70 @@ foreach iterm [clock_loads [output_net $register_root]] {
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
 }
-# register files on a branch of their own from the gates' root, beside the register root
-lassign [attach_macro_clocks $macro_clock_pins $root_net $clock_branch_buffer $macro_clock_buffer] \
-    macros macro_columns
-puts "gave $macros register files a leaf buffer each, on $macro_columns column branches below a root of their own"
+
+# registers on branch nets
+# The tree builder can hang a register on a net that also drives the next level's buffers.
+# In the first build with gated register-file clocks, last_delay[6] of the sequencer sat on
+# such a net 127 ps behind the pin at SS, 30 ps before every other register, which the unit's
+# flat skew would have taken in full. Each such register moves to the nearest leaf net of
+# its own tree, so that a gated register stays behind its gate.
+proc tree_root {net} {
+    while {1} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+            return $net
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+}
+set leaves {}
+set branch_registers {}
+foreach net [$block getNets] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} continue
+    set registers {}
+    set branches 0
+    foreach iterm [clock_loads $net] {
+        if {[string match clkbuf_* [[$iterm getInst] getName]]} {
+            incr branches
+        } elseif {[[$iterm getMTerm] getName] eq "CLK" && ![string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+            lappend registers $iterm
+        }
+    }
+    set root [[tree_root $net] getName]
+    if {!$branches} {
+        dict lappend leaves $root $driver
+    } elseif {[llength $registers]} {
+        foreach iterm $registers {
+            lappend branch_registers [list $root $iterm]
+        }
+    }
+}
+foreach entry $branch_registers {
+    lassign $entry root iterm
+    if {![dict exists $leaves $root]} {
+        fail "no leaf net in the tree of $root for [[$iterm getInst] getName]"
+    }
+    lassign [[$iterm getInst] getLocation] x y
+    set nearest ""
+    foreach leaf [dict get $leaves $root] {
+        lassign [[$leaf getInst] getLocation] leaf_x leaf_y
+        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$nearest eq "" || $distance < $best} {
+            set nearest $leaf
+            set best $distance
+        }
+    }
+    set from [[$iterm getNet] getName]
+    $iterm disconnect
+    $iterm connect [$nearest getNet]
+    puts "[[$iterm getInst] getName] moved from $from to [[$nearest getNet] getName]"
+}
+puts "registers moved from branch nets to leaf nets: [llength $branch_registers]"
+
+# register files' port gates on a branch of their own from the gates' root, beside the register root
+lassign [attach_macro_gates $macro_gates $root_net $clock_branch_buffer] gates macro_columns
+puts "hung $gates register file port gates on $macro_columns column branches below a root of their own"
 
 detailed_placement
 check_legal_placement

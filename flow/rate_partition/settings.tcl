@@ -83,9 +83,8 @@ set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_buffers {BUFx12_ASAP7_75t_L}
 set clock_cluster_size 30
 set clock_cluster_diameter 50
-# each register file's own leaf drives its two 25 fF clock pins, and the second level of the
-# register tree, the macro columns' branches included, takes the stronger buffer too
-set macro_clock_buffer BUFx16f_ASAP7_75t_L
+# the second level of the register tree, the macro columns' branches included, takes the
+# stronger buffer
 set clock_branch_buffer BUFx16f_ASAP7_75t_L
 
 # repair

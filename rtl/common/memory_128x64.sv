@@ -1,6 +1,7 @@
-// 128 x 64 two-port register file, one read and one masked write port on one clock
+// 128 x 64 two-port register file, one read and one masked write port, each on a clock gated by its enable
 module memory_128x64 (
     input  logic        clk,
+    input  logic        test_enable,
     input  logic        read_enable,
     input  logic [6:0]  read_address,
     output logic [63:0] read_data,
@@ -10,16 +11,39 @@ module memory_128x64 (
     input  logic [63:0] write_mask
 );
 
+    // port clocks
+    logic read_clock;
+    logic write_clock;
+
+    clock_gate u_read_gate (
+        .clk         (clk),
+        .enable      (read_enable),
+        .test_enable (test_enable),
+        .gated_clk   (read_clock)
+    );
+
+    clock_gate u_write_gate (
+        .clk         (clk),
+        .enable      (write_enable),
+        .test_enable (test_enable),
+        .gated_clk   (write_clock)
+    );
+
     fakeregfile_128x64 u_macro (
-        .rclk      (clk),
+        .rclk      (read_clock),
         .ren_in    (read_enable),
         .raddr_in  (read_address),
         .rdata_out (read_data),
-        .wclk      (clk),
+        .wclk      (write_clock),
         .wen_in    (write_enable),
         .waddr_in  (write_address),
         .wdata_in  (write_data),
         .wmask_in  (write_mask)
     );
+
+    // The two gates do not fix the order of a read and a write in one cycle, so no word may
+    // see both.
+    one_word_one_port : assert property (@(posedge clk)
+        !(read_enable && write_enable && read_address == write_address));
 
 endmodule

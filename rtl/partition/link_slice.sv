@@ -157,6 +157,7 @@ module link_slice #(
 
     memory_128x64 u_meter_a (
         .clk           (clk),
+        .test_enable   (scan_en),
         .read_enable   (meter_a_read_enable),
         .read_address  (meter_a_read_address),
         .read_data     (meter_a_read_data),
@@ -168,6 +169,7 @@ module link_slice #(
 
     memory_128x64 u_meter_b (
         .clk           (clk),
+        .test_enable   (scan_en),
         .read_enable   (meter_b_read_enable),
         .read_address  (meter_b_read_address),
         .read_data     (meter_b_read_data),
@@ -259,6 +261,7 @@ module link_slice #(
 
     memory_128x64 u_demand (
         .clk           (clk),
+        .test_enable   (scan_en),
         .read_enable   (read_valid),
         .read_address  (read_flow),
         .read_data     (demand_read_data),
