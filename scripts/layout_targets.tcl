@@ -1,5 +1,5 @@
 # Layout targets of one level on its final database: utilization and SLVT share of a partition,
-# channel widths and SLVT share of the unit
+# channel widths, SLVT share and hold buffers of the unit
 # Usage: LEVEL=partition|unit [DB=file.odb] [REPORT=file.txt] openroad -exit scripts/layout_targets.tcl
 
 proc fail {message} {
@@ -23,7 +23,7 @@ if {![file exists $settings]} {
     fail "no settings $settings"
 }
 source $settings
-set required [expr {$level eq "unit" ? {slvt_share_max channel partition_cell} : {slvt_share_max util_target final_util_margin}}]
+set required [expr {$level eq "unit" ? {slvt_share_max channel partition_cell hold_buffers_max} : {slvt_share_max util_target final_util_margin}}]
 foreach name $required {
     if {![info exists $name]} {
         fail "$settings gives no $name"
@@ -78,6 +78,7 @@ set tap_count 0
 set spacer_count 0
 set vt_cells 0
 set slvt_cells 0
+set hold_buffers 0
 set partition_boxes {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -104,6 +105,10 @@ foreach inst [$block getInsts] {
     incr vt_cells
     if {[string match *_SL [$master getName]]} {
         incr slvt_cells
+    }
+    # the kit's hold cells, and the resizer's hold buffers of other masters by their name
+    if {[regexp {^HB[1-4]xp67_} [$master getName]] || [regexp {^hold[0-9]+$} [$inst getName]]} {
+        incr hold_buffers
     }
 }
 if {$vt_cells == 0} {
@@ -153,6 +158,11 @@ if {$level eq "unit"} {
                 [expr {$gap >= 0 && $gap <= $channel + 1e-6}]
         }
     }
+}
+
+# Unit: hold buffers
+if {$level eq "unit"} {
+    result "hold buffers" $hold_buffers "at most $hold_buffers_max" [expr {$hold_buffers <= $hold_buffers_max}]
 }
 
 set share [expr {double($slvt_cells) / $vt_cells}]

@@ -1,5 +1,5 @@
 # One planted fault in a copy of a database, which scripts/layout_targets.tcl must reject
-# Usage: FAULT=channel|slvt|utilization|missing_db LEVEL=partition|unit [DB=file.odb] openroad -exit scripts/layout_targets_fault.tcl
+# Usage: FAULT=channel|slvt|utilization|hold_buffers|missing_db LEVEL=partition|unit [DB=file.odb] openroad -exit scripts/layout_targets_fault.tcl
 
 proc fail {message} {
     puts "FAIL: $message"
@@ -107,6 +107,33 @@ switch $fault {
         puts [format "removed %d cells, %.1f um2" $count $removed]
         write_db $faulty
         set expected "utilization"
+    }
+    hold_buffers {
+        # unplaced hold cells are added until the unit holds one more than its limit
+        if {$level ne "unit"} {
+            fail "the hold buffer fault needs LEVEL=unit"
+        }
+        source [file join [file dirname [info script]] .. flow eru settings.tcl]
+        read_db $db_file
+        set block [ord::get_db_block]
+        set master [[ord::get_db] findMaster HB1xp67_ASAP7_75t_R]
+        if {$master eq "NULL"} {
+            fail "no HB1xp67_ASAP7_75t_R"
+        }
+        set count 0
+        foreach inst [$block getInsts] {
+            if {[regexp {^HB[1-4]xp67_} [[$inst getMaster] getName]] || [regexp {^hold[0-9]+$} [$inst getName]]} {
+                incr count
+            }
+        }
+        set added 0
+        while {$count + $added <= $hold_buffers_max} {
+            odb::dbInst_create $block $master "planted_hold_$added"
+            incr added
+        }
+        puts "added $added hold cells to $count"
+        write_db $faulty
+        set expected "hold buffers"
     }
     missing_db {
         set expected "no database"

@@ -3,7 +3,8 @@
 # Worst setup and hold slack (ps) at each corner, and the count of endpoints whose slack lies
 # under the margin (ps) of its side. A level whose flow timing differs from sign-off's by a few
 # ps passes its margins here, so that such an endpoint is repaired rather than left at zero.
-proc eco_timing {corners {setup_margin 0} {hold_margin 0}} {
+# A scan input counts as a hold miss under its own margin, where one is given.
+proc eco_timing {corners {setup_margin 0} {hold_margin 0} {scan_hold_margin ""}} {
     set figures {}
     foreach corner $corners {
         foreach side {max min} name {setup hold} margin [list $setup_margin $hold_margin] {
@@ -17,6 +18,14 @@ proc eco_timing {corners {setup_margin 0} {hold_margin 0}} {
             dict set figures $corner $name $worst
             set misses [find_timing_paths -path_delay $side -scenes $corner -slack_max $margin \
                 -group_path_count 100000 -endpoint_path_count 1]
+            if {$side eq "min" && $scan_hold_margin ne ""} {
+                set misses [lmap path $misses {
+                    if {[string match */SI [get_full_name [$path pin]]] \
+                        && [sta::time_sta_ui [$path slack]] >= $scan_hold_margin} continue
+                    set path
+                }]
+                dict set figures $corner scan_hold_margin $scan_hold_margin
+            }
             dict set figures $corner ${name}_misses [llength $misses]
             dict set figures $corner ${name}_margin $margin
         }
@@ -276,6 +285,9 @@ proc eco_report_timing {file title figures electrical} {
     set values [lindex [dict values $figures] 0]
     puts $file [format "  misses: endpoints under %g ps of setup slack and under %g ps of hold slack" \
         [dict get $values setup_margin] [dict get $values hold_margin]]
+    if {[dict exists $values scan_hold_margin]} {
+        puts $file [format "  scan inputs (SI) miss under %g ps of hold slack" [dict get $values scan_hold_margin]]
+    }
     lassign $electrical count listing
     puts $file "  slew and capacitance violators: $count"
     if {$count} {

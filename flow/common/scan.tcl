@@ -279,3 +279,21 @@ proc scan_trace {chains scan_in scan_out {first_chain 0}} {
     }
     return $lengths
 }
+
+# Hold repair in two passes, the scan inputs to a margin of their own
+# The second pass reopens the scan inputs, which the first takes out of hold timing, so that
+# the functional paths get the whole margin and a shift hop only its own.
+proc repair_hold {margin scan_margin} {
+    set scan_inputs [get_pins -quiet */SI]
+    if {![llength $scan_inputs]} {
+        fail "no scan inputs for the hold repair"
+    }
+    set_false_path -hold -to $scan_inputs
+    if {[catch {repair_timing -hold -hold_margin $margin -max_buffer_percent 20} message]} {
+        puts "hold repair stopped: $message"
+    }
+    unset_path_exceptions -hold -to $scan_inputs
+    if {[catch {repair_timing -hold -hold_margin $scan_margin -max_buffer_percent 20} message]} {
+        puts "hold repair of the scan inputs stopped: $message"
+    }
+}

@@ -39,9 +39,7 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 
 estimate_parasitics -placement
 # A hold repair that runs out of buffers leaves its misses to the timing report.
-if {[catch {repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent 20} message]} {
-    puts "hold repair stopped: $message"
-}
+repair_hold $hold_margin_ps $scan_hold_margin_ps
 # The setup repair's rebuffering and the hold buffers load the scan enable tree again.
 estimate_parasitics -placement
 repair_design -slew_margin $slew_margin_percent

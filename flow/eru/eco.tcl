@@ -35,7 +35,7 @@ unset_dont_use [get_lib_cells [lmap cell $hold_cells { string cat */ $cell }]]
 # ps, because sign-off's timing put the port budget's reference clock pin 3 ps later (another
 # register: 509.1 ps against 506.1 ps in the flow), and the stage had passed the layout through
 # untouched.
-set before [eco_timing $repair_corners $setup_margin_ps $hold_margin_ps]
+set before [eco_timing $repair_corners $setup_margin_ps $hold_margin_ps $scan_hold_margin_ps]
 set before_electrical [eco_electrical]
 eco_report_timing $report "before, on the extraction of 9_route.odb" $before $before_electrical
 set fillers [eco_filler_count]
@@ -66,12 +66,12 @@ set slew_buffers [eco_buffer_violators $before_electrical BUFx4_ASAP7_75t_$vt_ce
 # Hold is repaired with the test controls free, as at global route, so that the shift paths
 # get their repair too. Everything else is judged in the functional mode of the SDC.
 unset_case_analysis [get_ports {scan_en test_mode}]
-repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent 20
+repair_hold $hold_margin_ps $scan_hold_margin_ps
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 # setup, if the hold buffers cost it
 set setup_misses 0
-dict for {corner values} [eco_timing $repair_corners $setup_margin_ps $hold_margin_ps] {
+dict for {corner values} [eco_timing $repair_corners $setup_margin_ps $hold_margin_ps $scan_hold_margin_ps] {
     incr setup_misses [dict get $values setup_misses]
 }
 if {$setup_misses} {

@@ -148,7 +148,7 @@ foreach corner $repair_corners {
 }
 set ::clock_tree_built 1
 read_sdc_strict $sdc_func
-eco_report_timing $report "after, on the extraction of 9_eco.odb" [eco_timing $repair_corners $setup_margin_ps $hold_margin_ps] [eco_electrical]
+eco_report_timing $report "after, on the extraction of 9_eco.odb" [eco_timing $repair_corners $setup_margin_ps $hold_margin_ps $scan_hold_margin_ps] [eco_electrical]
 close $report
 puts [exec cat $reports/9_eco.txt]
 if {$violations} {

@@ -76,9 +76,7 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 
 estimate_parasitics -global_routing
 # A hold repair that runs out of buffers leaves its misses to the timing report.
-if {[catch {repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent 20} message]} {
-    puts "hold repair stopped: $message"
-}
+repair_hold $hold_margin_ps $scan_hold_margin_ps
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/8_congestion_repair_timing.rpt

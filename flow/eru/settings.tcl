@@ -106,6 +106,15 @@ set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4x
 # The second pass repaired hold to 10 ps on global-route parasitics and read -3.3 ps once
 # extracted, a gap of 13.3 ps, so the margin covers that gap and the partitions' 4 to 6 ps.
 set hold_margin_ps 20
+# A shift hop from one register's QN to the next one's SI had 19 to 23 ps of hold slack at FF
+# before repair in release 1.2, just under that margin, so 4,898 of the 6,936 hops took a
+# buffer. On the 1,699 hops left without one, the extracted slack lay a median 1.6 ps and at
+# the 5th percentile 4.6 ps under the estimate at the tree stage. A hop stays within the unit's
+# own logic, where the partitions' flat difference does not apply, so the scan inputs are
+# repaired to 8 ps, which also covers the 3 ps between the flow's timing and sign-off's.
+set scan_hold_margin_ps 8
+# release 1.3: at most half of release 1.2's 5,677 hold buffers
+set hold_buffers_max 2838
 
 # timing
 set sdc_func constraints/eru/func.sdc
