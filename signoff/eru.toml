@@ -77,3 +77,11 @@ from = ["ring_rst_n"]
 to = ["u_ring_node.u_ring_reset.stage1", "u_ring_node.u_ring_reset_on_core.stage1"]
 modes = ["func", "func_re_off"]
 reason = "ring reset pin, synchronized into ring_clk and into clk"
+
+# release 1.3: half of release 1.2's 504.9 mW, with the register files at the view's energy
+# Each partition counts with the power_mw of its own run, which holds 12 x 0.87 mW on top of
+# the view's energy of its register files (signoff/rate_partition.toml).
+[[goal]]
+figure = "power_at_view_mw"
+value = "power_mw - 96 * 0.87"
+max = 252.4

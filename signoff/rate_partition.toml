@@ -58,3 +58,18 @@ reason = "scan flops are swapped in and stitched by the flow after synthesis"
 what = "unread_input"
 names = ["test_mode"]
 reason = "the partition takes its reset from a unit register and has no reset synchronizer or clamp of its own, so test mode changes nothing inside it; the port stays for the unit's uniform partition interface"
+
+# register files at the grid's peak load
+# The view charges 2.69 pJ for each cycle in which a port is clocked, 2.23 mW a port at 830
+# MHz, so with gated port clocks the least-used meter bank of the workload (0.10 reads and
+# 0.13 writes a cycle) draws 0.63 mW with its leakage. Each copy takes 0.87 mW more, which
+# keeps every register file at 1.5 mW or more, as the grid's peak load asks. The power run
+# and the IR analysis both carry it, so power_mw is the view's energy plus 12 x 0.87 mW.
+[power]
+macro_mw.fakeregfile_128x64 = 0.87
+
+# release 1.3: half of release 1.2's 61.76 mW, with the register files at the view's energy
+[[goal]]
+figure = "power_at_view_mw"
+value = "power_mw - 12 * 0.87"
+max = 30.9
