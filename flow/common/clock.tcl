@@ -1,8 +1,13 @@
 # Clock tree procedures shared by both levels
 
-# Takes the clock gates in front of a macro's clock pins off their clock nets, moves each gate
-# beside the pin that it drives, and returns {gate_clock_iterm macro_iterm} pairs.
-proc detach_macro_gates {master pins} {
+# Takes the clock gates in front of a macro's clock pins off their clock nets, makes each one
+# the given gate cell, moves it beside the pin that it drives, and returns
+# {gate_clock_iterm macro_iterm} pairs.
+proc detach_macro_gates {master pins gate_cell} {
+    set gate_master [[ord::get_db] findMaster $gate_cell]
+    if {$gate_master eq "NULL"} {
+        fail "no cell $gate_cell"
+    }
     set detached {}
     set core [[ord::get_db_block] getCoreArea]
     foreach inst [[ord::get_db_block] getInsts] {
@@ -23,9 +28,11 @@ proc detach_macro_gates {master pins} {
             }
             lappend detached [list $clock $iterm]
             $clock disconnect
+            if {[$gate getMaster] ne $gate_master && ![$gate swapMaster $gate_master]} {
+                fail "[$gate getName] cannot become $gate_cell"
+            }
             # The legalizer moves the gate out of the macro's halo to the nearest free site.
             set box [$iterm getBBox]
-            set gate_master [$gate getMaster]
             set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$gate_master getWidth])}]
             set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [$gate_master getHeight])}]
             $gate setLocation $x $y

@@ -16,7 +16,7 @@ set_dont_use $dont_use
 # The tree builder would give the 24 gates of the register files a macro tree of their own,
 # clocked well before the flops. They are taken off the net here, each moved beside the
 # clock pin that it drives, and hung on a root of their own below.
-set macro_gates [detach_macro_gates $macro_name {wclk rclk}]
+set macro_gates [detach_macro_gates $macro_name {wclk rclk} $macro_gate_cell]
 puts "took [llength $macro_gates] register file port gates off the clock net"
 
 # The tree builder keeps the level buffers out of the macro columns by default, which stacked

@@ -86,6 +86,10 @@ set clock_cluster_diameter 50
 # the second level of the register tree, the macro columns' branches included, takes the
 # stronger buffer
 set clock_branch_buffer BUFx16f_ASAP7_75t_L
+# The wrapper's ICGx1 took 145 ps into a register file's 25 fF clock pin at SS, with 250 ps of
+# slew, so the register files' gates become ICGx4 in the flops' LVT (50 ps, 53 ps of slew at
+# SS, 37 ps at TT, where the clock pins are held to 60 ps).
+set macro_gate_cell ICGx4_ASAP7_75t_L
 
 # repair
 # Hold inside a partition reads 4 to 6 ps worse in flat timing than alone, so hold is
