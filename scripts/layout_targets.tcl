@@ -1,5 +1,5 @@
-# Layout targets of one level on its final database: utilization and SLVT share of a partition,
-# channel widths, SLVT share and hold buffers of the unit
+# Layout targets of one level on its final database: utilization, register-file gates and SLVT
+# share of a partition, channel widths, SLVT share and hold buffers of the unit
 # Usage: LEVEL=partition|unit [DB=file.odb] [REPORT=file.txt] openroad -exit scripts/layout_targets.tcl
 
 proc fail {message} {
@@ -23,7 +23,7 @@ if {![file exists $settings]} {
     fail "no settings $settings"
 }
 source $settings
-set required [expr {$level eq "unit" ? {slvt_share_max channel partition_cell hold_buffers_max} : {slvt_share_max util_target final_util_margin}}]
+set required [expr {$level eq "unit" ? {slvt_share_max channel partition_cell hold_buffers_max} : {slvt_share_max util_target final_util_margin macro_gate_distance_um macro_gate_pair_um}}]
 foreach name $required {
     if {![info exists $name]} {
         fail "$settings gives no $name"
@@ -133,6 +133,52 @@ if {$level eq "partition"} {
         [expr {$util >= $low && $util <= $high}]
 }
 
+# Partition: register-file gates
+# Each clock pin of a register file is driven by a clock gate of its own, beside the pin, and
+# the two gates of one register file sit side by side, so that both pins see equal delays.
+if {$level eq "partition"} {
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set centres {}
+        set problems {}
+        set farthest 0.0
+        set pair 0.0
+        foreach pin {rclk wclk} {
+            set iterm [$inst findITerm $pin]
+            set net [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
+            set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+            if {$driver eq "NULL" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
+                lappend problems "$pin not driven by a clock gate"
+                continue
+            }
+            if {[llength [$net getITerms]] != 2} {
+                lappend problems "$pin shares its gate"
+            }
+            set gate [[$driver getInst] getBBox]
+            set pin_box [$iterm getBBox]
+            set gate_x [expr {([$gate xMin] + [$gate xMax]) / 2}]
+            set gate_y [expr {([$gate yMin] + [$gate yMax]) / 2}]
+            set distance [um [expr {abs($gate_x - ([$pin_box xMin] + [$pin_box xMax]) / 2) + abs($gate_y - ([$pin_box yMin] + [$pin_box yMax]) / 2)}]]
+            set farthest [expr {max($farthest, $distance)}]
+            if {$distance > $macro_gate_distance_um} {
+                lappend problems [format "%s gate %.1f um from its pin" $pin $distance]
+            }
+            lappend centres [list $gate_x $gate_y]
+        }
+        if {[llength $centres] == 2} {
+            lassign $centres first second
+            set pair [um [expr {abs([lindex $first 0] - [lindex $second 0]) + abs([lindex $first 1] - [lindex $second 1])}]]
+            if {$pair > $macro_gate_pair_um} {
+                lappend problems [format "gates %.1f um apart" $pair]
+            }
+        }
+        set value [expr {[llength $problems] ? [join $problems ", "] : [format "%.1f um, %.1f um apart" $farthest $pair]}]
+        result "register-file gates [$inst getName]" $value \
+            [format "%.0f um to a pin, %.0f um apart" $macro_gate_distance_um $macro_gate_pair_um] \
+            [expr {![llength $problems]}]
+    }
+}
+
 # Unit: channels between neighbours in each row
 if {$level eq "unit"} {
     if {[llength $partition_boxes] != 8} {
@@ -180,9 +226,9 @@ if {$level eq "partition"} {
     puts $file [format "core %.1f um2" $core_area]
 }
 puts $file ""
-puts $file [format "%-40s %-24s %-16s %s" "target" "value" "limit" "result"]
+puts $file [format "%-56s %-24s %-28s %s" "target" "value" "limit" "result"]
 foreach entry $results {
-    puts $file [format "%-40s %-24s %-16s %s" {*}$entry]
+    puts $file [format "%-56s %-24s %-28s %s" {*}$entry]
 }
 close $file
 puts [exec cat $report]

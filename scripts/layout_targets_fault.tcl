@@ -1,5 +1,5 @@
 # One planted fault in a copy of a database, which scripts/layout_targets.tcl must reject
-# Usage: FAULT=channel|slvt|utilization|hold_buffers|missing_db LEVEL=partition|unit [DB=file.odb] openroad -exit scripts/layout_targets_fault.tcl
+# Usage: FAULT=channel|slvt|utilization|hold_buffers|macro_gate|missing_db LEVEL=partition|unit [DB=file.odb] openroad -exit scripts/layout_targets_fault.tcl
 
 proc fail {message} {
     puts "FAIL: $message"
@@ -134,6 +134,24 @@ switch $fault {
         puts "added $added hold cells to $count"
         write_db $faulty
         set expected "hold buffers"
+    }
+    macro_gate {
+        # the read gate of one register file moved 20 um away from its pin
+        if {$level ne "partition"} {
+            fail "the register-file gate fault needs LEVEL=partition"
+        }
+        read_db $db_file
+        set block [ord::get_db_block]
+        set inst [$block findInst u_slice_0.u_meter_a.u_read_gate.u_icg]
+        if {$inst eq "NULL"} {
+            fail "no u_slice_0.u_meter_a.u_read_gate.u_icg in $db_file"
+        }
+        lassign [$inst getLocation] x y
+        set step [expr {20 * [[ord::get_db_tech] getDbUnitsPerMicron]}]
+        $inst setLocation [expr {$x + $step}] $y
+        puts "moved [$inst getName] from $x to [expr {$x + $step}]"
+        write_db $faulty
+        set expected "register-file gates u_slice_0.u_meter_a.u_macro"
     }
     missing_db {
         set expected "no database"

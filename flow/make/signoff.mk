@@ -36,6 +36,7 @@ OWN_CHECKS := \
 	"layout-fault-channel|FAULT=channel LEVEL=unit DB=$(ERU_BUILD)/final.odb $(OWN_OPENROAD) scripts/layout_targets_fault.tcl" \
 	"layout-fault-slvt|FAULT=slvt LEVEL=partition DB=$(RP_BUILD)/final.odb $(OWN_OPENROAD) scripts/layout_targets_fault.tcl" \
 	"layout-fault-utilization|FAULT=utilization LEVEL=partition DB=$(RP_BUILD)/final.odb $(OWN_OPENROAD) scripts/layout_targets_fault.tcl" \
+	"layout-fault-macro-gate|FAULT=macro_gate LEVEL=partition DB=$(RP_BUILD)/final.odb $(OWN_OPENROAD) scripts/layout_targets_fault.tcl" \
 	"layout-fault-hold-buffers|FAULT=hold_buffers LEVEL=unit DB=$(ERU_BUILD)/final.odb $(OWN_OPENROAD) scripts/layout_targets_fault.tcl" \
 	"reset-partition|scripts/four_state/run.sh reset-partition $(RP_BUILD)/final.v" \
 	"reset-unit|scripts/four_state/run.sh reset-unit $(ERU_BUILD)/final.v $(RP_BUILD)/final.v" \

@@ -90,6 +90,9 @@ set clock_branch_buffer BUFx16f_ASAP7_75t_L
 # slew, so the register files' gates become ICGx4 in the flops' LVT (50 ps, 53 ps of slew at
 # SS, 37 ps at TT, where the clock pins are held to 60 ps).
 set macro_gate_cell ICGx4_ASAP7_75t_L
+# The tree stage puts each gate on its pin, and the legalizer moves it out of the 2 um halo.
+set macro_gate_distance_um 8.0
+set macro_gate_pair_um 5.0
 
 # repair
 # Hold inside a partition reads 4 to 6 ps worse in flat timing than alone, so hold is
