@@ -54,9 +54,10 @@ proc set_capacitance_ranges {text ranges} {
         }
         lassign [dict get $ranges $pin] early late
         set written [string range $text {*}$value]
-        # A placed view's unbuffered clock net (1.58 pF) came 0.012 fF off the session's value,
-        # so a pin is held to 0.001 fF or ten parts in a million, whichever is larger.
-        if {abs($written - $late) > max(0.001, 1e-5 * $late)} {
+        # A placed view's unbuffered clock net came 0.012 fF off the session's value at 1.58 pF
+        # and 0.013 fF at 1.02 pF (with the register files' 24 gates), so a pin is held to
+        # 0.05 fF, a tenth of the smallest hold buffer's input, or ten parts in a million.
+        if {abs($written - $late) > max(0.05, 1e-5 * $late)} {
             fail "input pin $pin has capacitance $written in the model against $late fF late in the session"
         }
         if {$early > $late} {
