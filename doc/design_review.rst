@@ -139,7 +139,7 @@ results stand in the run records (runs/).
      - With one gate on each pin, ``rclk`` and ``wclk`` of a macro can arrive tens of ps apart, so a read and a write to one word in one cycle no longer returns the old word reliably, and the view has no arc between the two clocks. Release 1.2's first pass reads and clears each meter word in the same cycle.
      - medium
      - The clear of a meter word is written one cycle after its read, an assertion in the memory wrapper fails every bench run in which a read and a write of one word meet in a cycle, and the two gates of a macro sit side by side with equal loads.
-     - every run of ``rate_partition_tb`` and ``eru_tb`` on RTL and netlists (the wrapper's assertion), partition layout check of the gates' placement
+     - every run of ``rate_partition_tb`` and ``eru_tb`` on RTL and netlists (the wrapper's assertion, which fails on release 1.2's meter), own check ``layout-partition`` (each clock pin on a gate of its own within 8 µm, the two gates within 5 µm) and its fault run
    * - G4
      - Gating lowers each macro's average but not its peak: in a cycle with both ports clocked a macro draws 4.47 mW, and a demand memory has both ports clocked in at least 128 cycles of every interval, against the grid's 1.5 mW a macro.
      - medium

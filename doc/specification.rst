@@ -772,7 +772,9 @@ because the port budgets count from that mean. A column whose tree is deeper
 than the target by more than half a stage taps the H-tree branch ahead of its
 column buffer instead. A register that the tree builder hangs on a net that
 also drives the next level's buffers is moved behind a leaf buffer of its
-own.
+own. In the partition such a register moves to the nearest leaf net of its
+own tree instead: the first build with gated register-file clocks had one
+register 127 ps behind the pin at SS, 30 ps before every other.
 
 .. list-table:: Insertion delay at the slow corner
    :header-rows: 1
@@ -836,12 +838,15 @@ placed side by side and drive equal loads.
 
 The gate's latch follows the enable while ``clk`` is low and closes when
 ``clk`` rises, so an enable must settle before the rising edge at the gate's
-own clock pin, which lies one gate delay ahead of the macro's clock pin. At SS
-an ICGx1 takes 57 to 66 ps of setup at input transitions of 5 to 40 ps and 30
-to 45 ps from ``CLK`` to ``GCLK`` into one macro clock pin, while the register
-file view asks 50 ps of setup (55 ps with its 10% derate). An enable
-therefore has 32 to 56 ps less time than at ``ren_in`` or ``wen_in``, and we
-budget 56 ps (61 ps against the underated view). These figures rest on the
+own clock pin, which lies one gate delay ahead of the macro's clock pin. The
+wrapper instantiates the ``clock_gate`` of every other gate (ICGx1), which
+takes 145 ps into a 25 fF macro clock pin at SS with 250 ps of slew. The tree
+stage therefore makes the register-file gates ICGx4 in the flops' LVT, which
+takes 50 ps with 53 ps of slew at SS (37 ps at TT, where the clock pins are
+held to 60 ps). At SS that gate takes 44 to 52 ps of setup at transitions of
+5 to 40 ps, while the register file view asks 50 ps of setup (55 ps with its
+10% derate). An enable therefore has 39 to 47 ps less time than at ``ren_in``
+or ``wen_in``, and we budget 56 ps (61 ps against the underated view). These figures rest on the
 typical-only view and are estimates. Each enable comes from the slice's and
 the sequencer's registers through a few gates. The gate's setup must be met
 in every mode and corner, with no exception. An enable that settles too late
@@ -866,14 +871,22 @@ partition's tree: each column branch of the register-file root drives the six
 gates of its column, and each gate, placed beside its macro's clock pins,
 drives one pin. The budget of the partition pin to its latest sink (170 to
 210 ps at SS) covers the register-file clock pins behind the gates, so the
-column branches must deliver the clock to the gates 30 to 45 ps earlier than
+column branches must deliver the clock to the gates about 50 ps earlier than
 to the old leaf buffers' loads, and the flat limits (insertion within 595 ps,
-skew within 100 ps at SS and FF) cover them too.
+skew within 100 ps at SS and FF) cover them too. The layout check fails a
+register-file clock pin that is not driven by a gate of its own within 8 µm,
+or whose two gates lie more than 5 µm apart.
 
 With gating, a macro draws 2.23 mW for each port that is clocked in a cycle,
 so its power follows its access rate. The grid is still held to the
 requirements' peak load of 1.5 mW a macro: the IR analysis takes every macro
-at the larger of 1.5 mW and its own average at the peak workload. In the
+at no less than 1.5 mW. The least-used meter bank of the sign-off workload
+(0.10 reads and 0.13 writes a cycle in release 1.2) draws 0.63 mW with its
+leakage, so the partition's power configuration adds 0.87 mW to every copy
+(``macro_mw``), and sign-off's power and IR runs both carry it. The power
+figure of a partition is then the view's energy plus 12 × 0.87 = 10.44 mW,
+and the unit's 96 × 0.87 = 83.52 mW, and release 1.3's power goals are set
+on the view's energy alone (30.9 mW a partition, 252.4 mW for the unit). In the
 cycles in which a macro's two ports are both clocked it draws 4.47 mW, as
 every macro did in every cycle before gating. Static IR averages that over the
 interval, and the analysis does not cover the drop in such a stretch.
@@ -951,9 +964,11 @@ the demand memory makes about 930 million accesses a second, so 1.5 mW
 allows 1.6 pJ for a 64-bit access at 0.7 V. We take that figure for every
 macro, which overstates the meters. The view does state 1.345 pJ for every
 edge on each of its two clock pins, which comes to 4.47 mW a macro at 830 MHz
-whether it is accessed or not. That is three times the 1.5 mW, so the power
-and IR analyses use the view's figure alone and add nothing for accesses,
-which keeps them on the safe side of peak load. Peak power density is then about 3 W/mm², and the macros alone give
+whether it is accessed or not. That is three times the 1.5 mW, so up to release 1.2 the
+power and IR analyses used the view's figure alone and added nothing for
+accesses, which kept them on the safe side of peak load. From release 1.3 the
+port clocks are gated and the view's energy follows the port use, so every
+macro is held at 1.5 mW or more (section Register-file port clocks). Peak power density is then about 3 W/mm², and the macros alone give
 about 1.3 W/mm² (18 mW per partition over the partition and its share of the
 channels). A VDD_RE bump feeds about 5,000 µm², or some 15 mW at peak.
 
@@ -1099,13 +1114,28 @@ is driven with the transition that the H-tree delivers there (28 ps at SS,
 internal clock about 7 ps early at SS.
 
 What the views still leave out is covered in the unit's SDC. The 5% derates
-inside the partition cost 14 to 22 ps of setup at the boundary and about 8 ps
-of hold (5% of 160 ps of internal clock), so the partitions' clock pins carry
-25 ps more setup and 10 ps more hold uncertainty. A view's clock-to-output arc
+inside the partition cost 14 to 22 ps of setup at the boundary and, in hold,
+act on up to 190 ps of internal clock and 160 ps of hold buffers, so the
+partitions' clock pins carry 40 ps more setup and 24 ps more hold
+uncertainty. A view's clock-to-output arc
 is the latest path to its pin, and flat timing finds the shortest path to the
 same pin up to 10% earlier, so the views' arcs take a derate of 0.80 early and
 1.10 late. The view comparison (``scripts/view_compare``) holds the views
 against flat timing pin class by pin class.
+
+The flow repairs hold with 20 ps to spare at the unit and 15 ps in the
+partition, which covers the gap between the estimates and extraction on long
+paths and the 4 to 6 ps by which a partition's hold reads worse in flat
+timing. A scan shift hop from one register's ``QN`` to the next one's ``SI``
+has 19 to 23 ps of hold slack at FF before repair, just under the unit's
+margin, and in release 1.2 4,898 of the unit's 6,936 hops took a buffer at
+the tree stage. Extraction put such a hop a median 1.6 ps and at the 5th
+percentile 4.6 ps below its estimate, and a hop stays inside the unit's own
+logic. From release 1.3 the unit repairs its ``SI`` pins in a pass of their
+own to 8 ps, after the functional paths have been repaired to 20 ps with the
+``SI`` pins out of hold timing. The ECO stage counts and repairs in the same
+way. The layout check holds the unit's hold buffers to 2,838, half of release
+1.2's 5,677.
 
 Long paths
 ~~~~~~~~~~
