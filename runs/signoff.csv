@@ -14,15 +14,16 @@ eru,synth_cells,29336
 eru,timed_endpoints,68048
 eru,wire_length_um,346721
 rate_partition,bench_rates_per_interval,512
-rate_partition,cell_area_um2,4988.33
-rate_partition,core_area_um2,15910.4
-rate_partition,die_area_um2,16184.2
+rate_partition,cell_area_um2,5002.46
+rate_partition,core_area_um2,15981.1
+rate_partition,die_area_um2,16255.5
 rate_partition,excepted_endpoints,0
 rate_partition,exceptions,6
-rate_partition,hold_slack_ns,0.00456
+rate_partition,hold_slack_ns,0.004428
 rate_partition,period_ns,1.2047
-rate_partition,power_mw,61.7641
-rate_partition,setup_slack_ns,0.01724
-rate_partition,synth_cells,34135
-rate_partition,timed_endpoints,28368
-rate_partition,wire_length_um,200237
+rate_partition,power_at_view_mw,23.1215
+rate_partition,power_mw,33.5615
+rate_partition,setup_slack_ns,0.018712
+rate_partition,synth_cells,34448
+rate_partition,timed_endpoints,28452
+rate_partition,wire_length_um,199399
