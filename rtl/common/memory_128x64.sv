@@ -1,6 +1,7 @@
 // 128 x 64 two-port register file, one read and one masked write port, each on a clock gated by its enable
 module memory_128x64 (
     input  logic        clk,
+    input  logic        reset_n,
     input  logic        test_enable,
     input  logic        read_enable,
     input  logic [6:0]  read_address,
@@ -42,8 +43,17 @@ module memory_128x64 (
     );
 
     // The two gates do not fix the order of a read and a write in one cycle, so no word may
-    // see both.
-    one_word_one_port : assert property (@(posedge clk)
+    // see both. The enables start from any state at power-up, so the check begins with the
+    // first reset. reset_seen drives nothing but the check and synthesizes to no cell.
+    logic reset_seen = 1'b0;
+
+    always_ff @(posedge clk) begin
+        if (!reset_n) begin
+            reset_seen <= 1'b1;
+        end
+    end
+
+    one_word_one_port : assert property (@(posedge clk) disable iff (!reset_seen || !reset_n)
         !(read_enable && write_enable && read_address == write_address));
 
 endmodule

@@ -157,6 +157,7 @@ module link_slice #(
 
     memory_128x64 u_meter_a (
         .clk           (clk),
+        .reset_n       (reset_n),
         .test_enable   (scan_en),
         .read_enable   (meter_a_read_enable),
         .read_address  (meter_a_read_address),
@@ -169,6 +170,7 @@ module link_slice #(
 
     memory_128x64 u_meter_b (
         .clk           (clk),
+        .reset_n       (reset_n),
         .test_enable   (scan_en),
         .read_enable   (meter_b_read_enable),
         .read_address  (meter_b_read_address),
@@ -261,6 +263,7 @@ module link_slice #(
 
     memory_128x64 u_demand (
         .clk           (clk),
+        .reset_n       (reset_n),
         .test_enable   (scan_en),
         .read_enable   (read_valid),
         .read_address  (read_flow),
