@@ -9,6 +9,7 @@ import re
 import statistics
 import sys
 import textwrap
+import tomllib
 from pathlib import Path
 
 LEVELS = ("rate_partition", "eru")
@@ -30,6 +31,7 @@ LINK_PIN = re.compile(r"link_(valid|dest|length|qdepth)\[")
 GROUPS = (
     ("clock_pins", "register-file clock pins"),
     ("register_file_other", "register-file other pins and leakage"),
+    ("register_file_load", "register files' peak-load addition"),
     ("clock_tree", "clock tree"),
     ("registers", "registers"),
     ("combinational", "combinational logic"),
@@ -433,6 +435,10 @@ def level_baseline(build, out, level, partition_mw, energy):
         groups["leakage"]["watts"] += row["leakage_w"]
     groups["leakage"]["cells"] = sum(1 for name, row in rows.items()
                                      if group_of[name] not in ("register_file", "partition", "physical"))
+    for cell, addition_mw in macro_additions(level).items():
+        copies = sum(1 for row in rows.values() if row["cell"] == cell)
+        groups["register_file_load"]["cells"] += copies
+        groups["register_file_load"]["watts"] += copies * addition_mw / 1000.0
 
     # sign-off's total
     partitions = sorted(name for name, row in rows.items() if row["cell"] == PARTITION)
@@ -517,6 +523,14 @@ def number(value, digits=3):
     return f"{value:,.{digits}f}"
 
 
+# The power each copy of a macro takes on top of its view in sign-off's power and IR runs
+# (power.macro_mw of the level's configuration), in mW by macro. Sign-off adds it to power_mw
+# and not to the rows of instances.tsv.
+def macro_additions(level):
+    config = need(Path("signoff") / f"{level}.toml")
+    return tomllib.loads(config.read_text()).get("power", {}).get("macro_mw", {})
+
+
 def list_table(title, header, rows, widths=None):
     lines = [f".. list-table:: {title}", "   :header-rows: 1"]
     if widths:
@@ -535,6 +549,9 @@ def write_tables(out, label, commit, results, energy, script):
                       "in its row when a rerun of the power session stills both pins",
         "register_file_other": "the rest of each ``fakeregfile_128x64`` row, with the other input pins, the switching "
                                "of the ``rdata_out`` nets and the view's leakage",
+        "register_file_load": "``power.macro_mw`` of the level's sign-off configuration for each "
+                              "``fakeregfile_128x64``, which sign-off adds to ``power_mw`` and its IR run, and not to "
+                              "``instances.tsv``",
         "clock_tree": "buffers, inverters and ``ICGx`` clock gates passed walking back from every Liberty clock pin to "
                       "its port, and the buffers and inverters loading those nets (``clkload``). The clock nets' "
                       "switching is in their rows.",
@@ -553,7 +570,7 @@ def write_tables(out, label, commit, results, energy, script):
         own_p, own_u = partition["groups"][key], unit["groups"][key]
         with_partitions = mw(own_u["watts"]) + COPIES * mw(own_p["watts"])
         # The register files' second row and the leakage row hold cells counted in another row.
-        shared = key in ("register_file_other", "leakage")
+        shared = key in ("register_file_other", "register_file_load", "leakage")
         power_rows.append([name, rules[key], "" if shared else f"{own_p['cells']:,}", number(mw(own_p["watts"])),
                            "" if shared else f"{own_u['cells']:,}", number(mw(own_u["watts"])), number(with_partitions)])
     power_rows.append(["partitions", f"{COPIES} x the partition's ``power_mw``, which sign-off adds to each copy's "
@@ -669,7 +686,8 @@ def write_details(out, results):
             both = lambda *keys: sum(mw(groups[key]["watts"] + groups[key]["leakage_w"]) for key in keys)
             pairs = (("clock", both("clock_tree")), ("sequential", both("registers")),
                      ("combinational", both("combinational", "hold", "repair", "physical")),
-                     ("macro", both("clock_pins", "register_file_other") + result["partitions"] * result["partition_mw"]))
+                     ("macro", both("clock_pins", "register_file_other", "register_file_load")
+                      + result["partitions"] * result["partition_mw"]))
             summary.write(f"{level}: sign-off's figures against these groups: "
                           + ", ".join(f"{name}_power_mw {result['figures'][name + '_power_mw']:.6f} and {ours:.6f}"
                                       for name, ours in pairs) + "\n")
@@ -703,6 +721,8 @@ def check_inputs(build, out):
         read_activity(signoff / "activity" / "activity.tcl")
         copies = sum(1 for row in rows.values() if row["cell"] == PARTITION)
         total = mw(sum(row["total_w"] for row in rows.values())) + copies * (partition_mw or 0)
+        for cell, addition_mw in macro_additions(level).items():
+            total += addition_mw * sum(1 for row in rows.values() if row["cell"] == cell)
         if abs(total - figures["power_mw"]) > SUM_TOLERANCE_MW:
             fail(f"{signoff / 'power' / 'instances.tsv'}: {len(rows)} rows add up to {total:.6f} mW, "
                  f"and report.json gives {figures['power_mw']:.6f} mW")
