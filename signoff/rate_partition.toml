@@ -35,9 +35,16 @@ load_ff = 10
 # The chains start and end beside their pins, and the unit's side holds up to 450 um of wire,
 # so the unit also keeps 100 ps of the scan inputs' hold budget.
 [[timing.port]]
-name = "scan_*"
+name = "scan_in*"
 input_ns = [0.1, 0.9]
-output_ns = [0.0, 0.9]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+# The unit's side of the far columns' scan_out paths takes about 415 ps to its west pin ahead
+# of its 600 ps output delay, so the partition keeps 148.7 ps.
+[[timing.port]]
+name = "scan_out*"
+output_ns = [0.0, 1.02]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 

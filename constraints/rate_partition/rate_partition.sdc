@@ -19,8 +19,14 @@ set input_delay 700
 set output_delay 700
 # The unit's scan ports sit on its west edge, so a chain of the far columns crosses up to
 # 450 um of the unit before our pin. Our chains start and end beside their pins, so scan_in
-# and scan_out keep 268.7 ps here and leave the rest to the unit.
-set scan_delay 900
+# keeps 268.7 ps here and leaves the rest to the unit. The unit's side of the far columns'
+# scan_out paths took 398 to 415 ps from our pin to its own, ahead of its 600 ps output delay,
+# and with 268.7 ps here the first build with gated register-file clocks ended chain 2 on a
+# flop with 13 fF of functional load, which reached the pin 163 ps after the mean clock and
+# missed setup at the unit by 22 ps. A chain's end on a late leaf reached the pin 128 ps after
+# the mean, so scan_out keeps 148.7 ps, and the unit 1,020 ps.
+set scan_input_delay 900
+set scan_output_delay 1020
 set hold_delay 0
 # The same wire makes the unit's side of a scan_in path long at every corner, so 100 ps of
 # its hold budget stay outside. With 0 here, hold repair put a 103 ps (SS) hold buffer behind
@@ -88,9 +94,9 @@ set_input_delay {*}$outside -max $link_input_delay $link_inputs
 set_input_delay {*}$outside -min $hold_delay $link_inputs
 set_input_delay {*}$outside -max $input_delay $other_inputs
 set_input_delay {*}$outside -min $hold_delay $other_inputs
-set_input_delay {*}$outside -max $scan_delay $scan_inputs
+set_input_delay {*}$outside -max $scan_input_delay $scan_inputs
 set_input_delay {*}$outside -min $scan_hold_delay $scan_inputs
 set_output_delay {*}$outside -max $output_delay $other_outputs
 set_output_delay {*}$outside -min $hold_delay $other_outputs
-set_output_delay {*}$outside -max $scan_delay $scan_outputs
+set_output_delay {*}$outside -max $scan_output_delay $scan_outputs
 set_output_delay {*}$outside -min $hold_delay $scan_outputs
