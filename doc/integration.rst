@@ -239,7 +239,13 @@ the package and the chip's own grid is not part of these figures.
      - unit sign-off, release 1.0
 
 The unit draws 504.9 mW in the peak workload at SS (unit sign-off, release
-1.0).
+1.0). With the register files' port clocks gated (release 1.3), the first
+build of release 1.3 (commit bc3b21a, not signed off) drew 195.7 mW at the
+register files' view energy and 279.2 mW with every register file held at
+1.5 mW, the figure that its IR analysis used: 0.19% and 0.43% in the
+partition, and 0.66%, 0.69% and 1.73% on ``VDD_RE``, ``VSS`` and
+``VDD_AON`` in the unit. These rest on the register file's typical-only
+view and are estimates.
 
 Power intent and sequence
 -------------------------

@@ -700,4 +700,7 @@ Memory words
      - bits 23:0 demand, 27:24 weight minus 1, 43:28 last rate, 59:44 previous rate, 60 limited flag of this interval, 63:61 zero
 
 A macro read returns the word as it was before a write to the same address in
-the same cycle.
+the same cycle. From release 1.3 each port of a macro is clocked through a
+gate of its own, so the design never reads and writes one word in one cycle,
+and an assertion in the memory wrapper fails any run in which it does, from
+the first reset on.

@@ -1069,10 +1069,14 @@ before the derate.
      - 560 ps input
      - 608.7 ps
      - 480 + 80 ps
-   * - ``scan_in*`` inputs and ``scan_out*`` outputs
-     - 900 ps
+   * - ``scan_in*`` inputs
+     - 900 ps input
      - 268.7 ps
      - 900 ps
+   * - ``scan_out*`` outputs
+     - 1,020 ps output
+     - 148.7 ps
+     - 1,020 ps
    * - every other input
      - 700 ps input
      - 468.7 ps
@@ -1086,7 +1090,13 @@ The unit's scan ports sit on its west edge, so a chain of the far columns
 crosses up to 450 µm of the unit before it reaches its partition. The
 partition's chains are therefore folded: each walks down the west half of its
 group from the spine edge and back up the east half, so it starts and ends
-beside its pins, and the scan pins keep only 268.7 ps.
+beside its pins, and the scan pins keep only 268.7 ps. A scan output keeps
+148.7 ps. Its path leaves the far partitions' spine edge through the clamp and
+some 560 µm of repeaters to the west edge, which took 398 to 415 ps in the
+unit ahead of the ports' 600 ps output delay. With 268.7 ps here, the first
+build of release 1.3 ended partition 7's chain 2 on a register with 13 fF of
+functional load, 163 ps after the mean clock, and the unit missed setup at
+``scan_out[30]`` by 22.7 ps. A chain's end on a late leaf took 128 ps.
 
 The split takes the two registers as clocked alike. The skew between them is
 held by the flat timing run, not by either budget.

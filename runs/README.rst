@@ -16,7 +16,8 @@ chip and their check in `hand-off views <handoff.rst>`_ and `hand-off hold
 <unit_channels.rst>`_, `clock nets through the ECO route
 <eco_clock_nets.rst>`_, `CI time <ci_time.rst>`_, `unit repeatability
 <unit_repeatability.rst>`_ and `power recovery <power_recovery.rst>`_
-(the baseline of release 1.3).
+(the baseline of release 1.3), and the first build of release 1.3 in
+`first build of release 1.3 <release_1_3_first_build.rst>`_.
 
 .. list-table::
    :header-rows: 1
@@ -264,3 +265,30 @@ chip and their check in `hand-off views <handoff.rst>`_ and `hand-off hold
      - 0
      - 0 (router)
      - 161,296 (die)
+   * - `first build of release 1.3 <release_1_3_first_build.rst>`_ (bc3b21a), build A
+     - rate_partition
+     - ``make -j2 signoff`` from an empty folder, ``SIGNOFF PASS``
+     - +18.7 (sign-off)
+     - 0
+     - +4.4 (sign-off)
+     - 0
+     - 0 (router), 0 (sign-off's routing check and DRC)
+     - 15,981 (core)
+   * - `first build of release 1.3 <release_1_3_first_build.rst>`_ (bc3b21a), build A
+     - eru
+     - ``make -j2 signoff`` from an empty folder, sign-off FAIL on setup at ``scan_out[30]``, gate-level runs from all ones and the record; DRC open on the tool row
+     - -22.7 (sign-off)
+     - -22.7
+     - +8.1 (sign-off)
+     - 0
+     - 0 (router), 0 (sign-off's routing check), 1,426 (DRC deck, all on the macros' pins)
+     - 161,296 (die)
+   * - `unit repeatability <unit_repeatability.rst>`_, builds A and B (bc3b21a)
+     - both
+     - GDS and views, two clean builds side by side, identical reports at every stage
+     - as build A
+     - as build A
+     - as build A
+     - 0
+     - 0 (router)
+     - as build A

@@ -439,6 +439,17 @@ sessions:
    the unit's power_mw raised by 0.01 mW:
    FAIL: .../signoff/eru/power/instances.tsv: 132584 rows add up to 504.873500 mW, and report.json gives 504.883500 mW
 
+After
+-----
+
+The first build of release 1.3 (commit bc3b21a) was measured with the same
+script (commit 2af59c9, which adds the register files' peak-load addition as
+a group of its own), from that build's own sign-off results: the partition
+draws 23.12 mW at the view energy (33.56 mW with the addition) and the unit
+195.71 mW (279.23 mW), the twelve register files' clock pins 15.16 mW, and
+the unit has 1,026 hold buffers, 195 of them on scan paths. The tables are
+in `first build of release 1.3 <release_1_3_first_build.rst>`_.
+
 Not checked
 -----------
 
@@ -451,5 +462,6 @@ Not checked
   five stages where it appears was not looked into.
 * ``signoff`` was not run again. Its results of release 1.2 were read as
   they stand.
-* Only release 1.2 was measured, at SS and in the functional mode of the
-  workload, as sign-off's power check runs it.
+* Only release 1.2 and the first build of release 1.3 were measured, at SS
+  and in the functional mode of the workload, as sign-off's power check runs
+  it.

@@ -62,8 +62,8 @@ legalization of the detailed placement and tree repair stages of both levels,
 and it had shortened the unit's wire by 1.0% and 1.4% there. Without it the
 unit's first global route reads 419,634 um (clean builds below) and the
 partition's routed setup margin in the flow's own report falls from +17.2 to
-+10.2 ps at SS, with hold at FF from +4.6 to +7.2 ps. The partition and the
-unit have not been through sign-off with this flow.
++10.2 ps at SS, with hold at FF from +4.6 to +7.2 ps. Both levels went
+through sign-off with this flow in the first build of release 1.3 (below).
 
 The trunk and the H-tree route in guides drawn from the plan
 (``designed_trunk_guides`` in ``flow/eru/unit.tcl``), which replace the global
@@ -195,17 +195,65 @@ stage of that run added 293 hold buffers and one BUFx2, and its ECO route
 needed a second attempt after a pin without access point.
 
 
+Two clean builds of commit bc3b21a
+----------------------------------
+
+Commit bc3b21a carries the corrected plan check and the trunk's rows, and
+the design change of release 1.3 (`first build of release 1.3
+<release_1_3_first_build.rst>`_). Two clones of it, in folders whose names
+differ in length (``clean-a`` and ``repeatability-clean-build-b``), were built
+side by side from empty build folders: build A by ``make -j2 signoff``
+(8,202 s with both sign-off runs and the own checks) and build B by ``make
+-j2 all`` (5,807 s). Both reached the unit's GDS.
+
+Every one of the 32 reports of the partition and the 64 of the unit is
+identical between the two builds, the final trunk report included, and so
+is every stage log but for times, memory and folder names. The synthesized,
+placed and final netlists, the placed and final DEF and the partition's
+timing views and abstract are byte for byte the same, the SPEF files differ
+only in their date line, and the GDS files only in their date records. All
+eleven databases of the partition are byte for byte the same, and so are
+the unit's through the tree repair (``7_cts.odb``). From the unit's global
+route on the databases differ in bytes with identical DEF, as in the builds
+of b8377b8. The partition's reports also equal those of the first clean
+build of commit cfd417a, whose partition inputs are the same, and the
+partition's sign-off run of build A met the figures recorded from that build.
+The unit's detailed route took 30.1 min in each build, of the two hours that
+its stage now gets (commit 83b6855).
+
+.. list-table:: Unit stage figures of builds A and B (bc3b21a), one value for both
+   :header-rows: 1
+   :widths: 45 55
+
+   * - figure
+     - builds A and B
+   * - synthesis
+     - 29,344 cells
+   * - global placement, last iteration and HPWL
+     - 345, 300,116,880
+   * - detailed placement, legalized HPWL
+     - 297,933.8 um
+   * - tree stage, clock buffers
+     - 93, 48 and 9
+   * - tree repair, hold buffers (functional pass, scan inputs)
+     - 749, 150
+   * - first global route
+     - 420,789 um
+   * - detailed route, violations after each iteration
+     - 10,738, 1,384, 623, 11, 2, 2, 0 (349,828 um), 30.1 min
+   * - ECO stage
+     - 50 HB4xp67 on 50 hold misses and 17 setup misses; ECO route 127, 5, 4, 0
+   * - flow's final report, SS setup TNS, FF hold WNS
+     - -22.0 ps (``scan_out[30]``), +8.1 ps
+   * - partition clock pins, SS (trunk report)
+     - 296.5 to 301.4 ps, every trunk net on its planned layers
+
+
+
 Not done
 --------
 
-* No sign-off run and no flat timing run were made with the changed flow, at
-  either level, so the figures of the README stay release 1.2's.
-* The two clean builds are of commit b8377b8, whose final stage fails on its
-  own plan check. No clean build of commit 3b41340 or later was made, so the
-  repeatability of the corrected check and of the new rows rests on the
-  first part of the flow, which is unchanged, and on one run of the rest.
-* The databases of the two builds differ in bytes with identical DEF, which
-  was not looked into.
-* With two unit builds side by side the unit's detailed route took 53 of
-  the 60 minutes that ``STAGE_TIMEOUT`` gives a stage.
-
+* The databases differ in bytes from the unit's global route on, with
+  identical DEF, which was not looked into.
+* Both builds of bc3b21a ran on this machine. No build of it ran on another
+  machine.
