@@ -217,6 +217,28 @@ Record. ``runs/signoff.csv`` holds release 1.2's unit figures, so power, cell
 area and setup lie outside their 2%. The partition's rows were recorded from
 the first clean build of commit cfd417a and held.
 
+Pictures
+--------
+
+Cell density of the unit (``make maps`` on build A): the spine, the cells of
+the east margin and the corners beside it at the east end.
+
+.. image:: images/eru_density_release_1_3_first.png
+   :width: 560
+
+The partition: the link input stage reaches down to each link's pins, and
+the rows between the pin groups along the link edge (bottom) stay nearly
+empty.
+
+.. image:: images/rate_partition_density_release_1_3_first.png
+   :width: 420
+
+VDD_AON drop of the unit, worst 1.73% at a clock leaf buffer in the east
+margin.
+
+.. image:: images/eru_ir_VDD_AON_release_1_3_first.png
+   :width: 560
+
 What else the build showed
 --------------------------
 
