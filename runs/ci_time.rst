@@ -103,3 +103,11 @@ floorplan and scan target check with its planted faults, and the early runs
 of both levels, each of which fails CI when it fails. The unit's early run
 gave ``SIGNOFF PARTIAL eru`` with constrained, exceptions and sdc passing, as
 before.
+
+Later runs
+----------
+
+``.ci/run`` from a clean clone with an empty build folder and an empty HOME
+passed at commit fd37539 in 620.1 s, with two clean builds running beside
+it, and at commit 10cd091 in 476.4 s, with one unit flow beside it. The unit's
+function run stayed the longest part (620.1 s and 476.4 s).
