@@ -259,7 +259,12 @@ What else the build showed
   ``u_register_file`` registers), at the 8 ps to which they were repaired.
   The link inputs took 685 hold buffers against 346, which we have not
   looked into. The views' margins by pin class, which would lower the link
-  inputs' uniform 32 ps, were not written.
+  inputs' uniform 32 ps, were not written. The view comparison of build A
+  finds every pin class harsher than flat timing in hold, at its closest
+  corner and row by 2.9 ps (``interval_start``), 5.6 ps (``rst_n``), 5.8 ps
+  (``link``), 7.0 ps (``cfg``), 8.5 ps (``scan_in``), 15.5 to 23.1 ps
+  (``rate``, ``weight``, ``scan_out``, ``drop``, ``part_ready``), so a margin
+  by class could take at most that much off each.
 * The partition's register-file paths took 289 hold buffers against 182,
   since the register files' clock pins now arrive 157.5 to 174.6 ps after the
   pin, among the earliest sinks.
@@ -276,9 +281,33 @@ What else the build showed
   more proved equivalent. Among the 4 survivors is the allocator gate's test
   enable held at one.
 
+Trial of the scan output budget
+-------------------------------
+
+The inputs of commit 1036e0a (the scan outputs' budget and the assertion from
+the first reset) were built once more, partition and unit in one folder from
+a copy of the checkout, not a clean clone. The partition's flow report reads
++10.9 ps of setup at SS and +7.6 ps of hold at FF, and its scan outputs lie
+269 to 282 ps after its ``clk`` pin. On the routed unit, before its ECO
+stage, setup read +20.0 ps at SS with no endpoint under the 10 ps margin,
+against -37.3 ps in build A, and hold at FF -18.0 ps with 411 misses. The
+ECO stage added 407 HB4xp67, after which the flow read +17.7 ps of setup at
+SS and +8.0 ps of hold at FF. The final stage then stopped on the trunk plan
+check, so that trial has no final layout, GDS or sign-off run::
+
+    FAIL: trunk wire off its plan: clk_trunk_2_net: 8.2 um on M1 to M5 for 2 pins and 2.3 um of jogs
+
+The net's run took 119.7 um of M6 against 122.0 um planned and 5.8 um of M5,
+with the partitions' outline two rows taller than release 1.2's and the
+spine at 27.27 um. Its buffer took 34.5 ps and its wire 20.9 ps to the next
+buffer, against 34.1 and 16.7 ps in build A. Why the router left the run
+there was not looked into.
+
 Not done
 --------
 
-* No unit layout has been signed off with the scan outputs' new budget.
+* No unit layout has been signed off with the scan outputs' new budget, and
+  the trial of commit 1036e0a's inputs stopped at the unit's final stage on
+  the trunk plan check.
 * No ``signoff run --release`` or ``--record`` was run on this build.
 * The views' hold margins by pin class are not written.
