@@ -20,7 +20,8 @@ set_dont_use $dont_use
 unset_dont_use [get_lib_cells [lmap cell $hold_cells { string cat */ $cell }]]
 
 pin_access
-global_route -congestion_iterations 30 -congestion_report_file $reports/8_congestion.rpt -verbose
+# A first route lays out the gcell grid, on which the designed guides below are drawn.
+global_route -congestion_iterations 30 -verbose
 
 # designed guides of the trunk and H-tree
 # The wide-rule nets get the plan's own guides in place of the router's (designed_trunk_guides),
@@ -44,9 +45,6 @@ if {![llength $trunk_nets]} {
 set trunk_nets [lsort -dictionary $trunk_nets]
 set trunk_nets [concat [lsearch -all -inline -not $trunk_nets clk_h_*] [lsearch -all -inline $trunk_nets clk_h_*]]
 set trunk_guides [designed_trunk_guides $trunk_nets]
-dict for {name entries} $trunk_guides {
-    set_net_guides [$block findNet $name] $entries
-}
 set file [open $reports/8_trunk_plan.txt w]
 puts $file "# designed wire of each trunk and H-tree net, um by layer (gcell extents)"
 dict for {name layers} [trunk_plan_lengths $trunk_guides] {
@@ -54,6 +52,34 @@ dict for {name layers} [trunk_plan_lengths $trunk_guides] {
 }
 close $file
 puts [exec cat $reports/8_trunk_plan.txt]
+
+# designed runs kept from other nets
+# The trunk's wide rule needs a free track on either side of its own. In the trial of the
+# two-rows-taller partition, signal wires on the neighbouring M6 tracks pushed clk_trunk_2_net
+# down to M4 and M5 twice within 10 um (8.2 um of lower metal for 2 pins). Each run's gcells
+# on its layer are therefore blocked while the other nets are routed, here and in the repair
+# routes below, and the blockages are removed before the checkpoint, so that the detailed
+# router finds those gcells in no guide but the run's own. A region adjustment of 1.0 on the
+# same boxes left the router's resources unchanged.
+set tech [ord::get_db_tech]
+set run_blockages {}
+dict for {name entries} $trunk_guides {
+    foreach entry $entries {
+        lassign $entry layer via_layer x_min y_min x_max y_max
+        if {$layer ne $via_layer || $layer ni {M6 M7}} continue
+        lappend run_blockages [odb::dbObstruction_create $block [$tech findLayer $layer] $x_min $y_min $x_max $y_max]
+    }
+}
+puts "designed runs blocked for other nets: [llength $run_blockages]"
+
+# The timing-driven pass of this second route reads the first route's wires while they are
+# replaced, and EST-0026 then names every pin that they do not reach yet.
+suppress_message EST 26
+global_route -congestion_iterations 30 -congestion_report_file $reports/8_congestion.rpt -verbose
+unsuppress_message EST 26
+dict for {name entries} $trunk_guides {
+    set_net_guides [$block findNet $name] $entries
+}
 
 estimate_parasitics -global_routing
 report_corner_timing $repair_corners $reports/8_global_route_before_repair
@@ -106,6 +132,9 @@ dict for {name entries} $trunk_guides {
     lappend restored $name
 }
 puts "wide-rule nets given their designed guides again: [llength $restored] of [dict size $trunk_guides] ($restored)"
+foreach blockage $run_blockages {
+    odb::dbObstruction_destroy $blockage
+}
 
 estimate_parasitics -global_routing
 check_constraints $reports/8_global_route_check_setup.txt
