@@ -737,8 +737,13 @@ within its span, because a run that passes another net's via stack was
 pushed onto M4 and M5 by the detailed router. On the present outline the
 climb's last step runs in the buffers' row, the trunk's second and third
 nets and the east branch one gcell row (0.57 µm) north of it, the centre net
-two rows south and the west branch two rows north. The detailed router
-routes these nets inside their guides. The final
+two rows south and the west branch two rows north. While the other nets
+are routed globally, each run's gcells are blocked on the run's layer, so
+that no signal net has a guide there and the wide rule finds its spacing
+free on both sides; the blockages are removed before detailed routing.
+Without them, signal wires on the tracks beside a run pushed a trunk net
+onto M4 and M5 for 8 µm in a trial of the two-rows-taller partition. The
+detailed router routes these nets inside their guides. The final
 trunk report fails a net whose M6 run or M7 climb strays from its plan by
 more than 2 µm and 5%, or that has more wire on M1 to M5 than its via stacks
 (2 µm a pin) and its jogs, which the router may take on M5. On M4 and M5 with a buffer every
@@ -932,10 +937,12 @@ The unit grid is built as follows:
      - VDD_AON and VSS pairs at 5.4 µm, 0.12 µm (M5) and 0.288 µm (M6) wide
    * - M7
      - VDD_AON and VSS pairs, 0.544 µm wide, at a fifth of a partition column
-       (29 µm). One pair runs on each channel's centre line and one along each
-       of the east and west margins over the full height. The partitions cut
-       the others into pieces in the spine and short stubs in the north and
-       south margins.
+       (29 µm). One pair runs on each channel's centre line and one along the
+       west margin over the full height. The east margin has VDD_AON, VSS and
+       VDD_AON over the full height, because the output FIFO's registers
+       spill into it beside the east partitions, where VDD_AON dropped 1.82%
+       with a single pair. The partitions cut the others into pieces in the
+       spine and short stubs in the north and south margins.
    * - M8
      - 1.6 µm pairs at 4 µm: VDD_RE and VSS over each partition row, VDD_AON
        and VSS in the spine and in the north and south margins
@@ -1000,7 +1007,10 @@ Scan is mux-D with SDFH cells, which the project's own scripts swap in and
 stitch after synthesis. Each partition has four chains. The unit has four
 chains on ``clk`` and one on ``ring_clk``, 37 chains in all at the unit pins.
 No chain crosses a clock domain or ends on the first stage of a
-synchronizer. ``scan_en`` drives the clock gates' test enable, and
+synchronizer. Each of the unit's chains ends on a register that reset sets,
+because its last register drives ``scan_out`` in every mode, and a chain
+that ended on a ring address register left ``scan_out[33]`` unknown after
+reset in the clamp simulation. ``scan_en`` drives the clock gates' test enable, and
 ``test_mode`` opens the clamps and bypasses the reset synchronizers. Shift
 runs ``clk`` and ``ring_clk`` at 10 ns, and capture runs at the functional
 period.

@@ -250,6 +250,67 @@ its stage now gets (commit 83b6855).
 
 
 
+The trunk off its plan in the trial of commit 1036e0a
+-----------------------------------------------------
+
+The trial of commit 1036e0a's inputs (partition two rows taller than release
+1.2's, spine 27.27 um) stopped at the unit's final stage on the trunk plan
+check::
+
+    FAIL: trunk wire off its plan: clk_trunk_2_net: 8.2 um on M1 to M5 for 2 pins and 2.3 um of jogs
+
+Its final DEF shows the cause. The net's M6 run lay on the track at
+y = 142.544 um, and signal nets held the neighbouring M6 tracks of the same
+gcell row (``net5481`` at 142.480 um from x = 201.3 to 204.7 um, for one).
+The trunk's rule needs twice the spacing, so the detailed router left the
+track twice, at x = 176.7 to 181.2 um by an M7 and M5 step to the track at
+142.672 um, and at x = 201.0 to 209.0 um through M5 and M4 down to 141.4 um
+and back. Those steps are the 5.8 um of M5 and 2.4 um of M4, M3 and M2. The
+designed guides gave the trunk its gcell row, but the global router had put
+42 other nets' M6 and M7 guides into the runs' gcells, 61 guides in all.
+
+Commit d09ccfa blocks each designed run's gcells on its layer (24 routing
+obstructions over the runs' M6 and M7 boxes) after a first global route has
+laid out the gcell grid, routes globally again and keeps the blockages
+through the repair routes, and removes them before the checkpoint. Other
+nets' guides in those gcells fell to 15 on 11 clock nets, each a single
+gcell where a tap net crosses a run. A region adjustment of 1.0 on the same
+boxes was tried first in the same session and left the router's resources
+(522,577 on M6) and the foreign guides (57 on 40 nets) as they were.
+
+The trial database was built again from its tree repair with commit
+d09ccfa's global route stage, and that build reached the unit's GDS:
+
+.. list-table:: Trial of commit 1036e0a's inputs, before and after the blocked runs
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - trial of 1036e0a
+     - the same database, global route of d09ccfa
+   * - global route, first pass (um)
+     - 428,610
+     - 428,610, then 429,478 with the runs blocked
+   * - detailed route, violations after the first and last iteration
+     - not read
+     - 6,719 and 0 (357,785 um), 30.9 min
+   * - ECO stage, hold buffers
+     - 407 HB4xp67
+     - 346 HB4xp67; ECO route 110, 0
+   * - ``clk_trunk_2_net``, M6 and lower metal (um)
+     - 119.7 and 8.2
+     - 120.9 and 2.8
+   * - trunk report
+     - fails on ``clk_trunk_2_net``
+     - every net on its planned layers
+   * - latest arrival at the column buffers' outputs, SS (ps)
+     - 301.0 to 305.6
+     - 288.3 to 292.4
+   * - flow's final report, SS setup TNS and FF hold WNS (ps)
+     - stopped before it
+     - 0.0 and +8.0 (build A of bc3b21a: -22.0 and +8.1)
+
+
 Not done
 --------
 

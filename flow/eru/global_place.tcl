@@ -48,9 +48,10 @@ set core_chains {}
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
     lappend core_chains [expr {$core_first_chain + $chain}]
 }
-set lengths [stitch_unit_chains [dict get $domain_flops clk] $core_chains 5.0 $buffer_cell $synchronizer_first_stage]
+set lengths [stitch_unit_chains [dict get $domain_flops clk] $core_chains 5.0 $buffer_cell $synchronizer_first_stage \
+    $chain_end_pattern]
 lappend lengths {*}[stitch_unit_chains [dict get $domain_flops ring_clk] [list $ring_chain] 5.0 $buffer_cell \
-    $synchronizer_first_stage]
+    $synchronizer_first_stage $chain_end_pattern]
 puts "scan chains $core_first_chain to $ring_chain stitched, lengths $lengths"
 check_unit_chains
 

@@ -96,12 +96,24 @@ set m7_offset [expr {round(($first_pair - $core_left - ($m7_width + $m7_spacing)
 set m7_pairs [expr {int(floor(([lindex $columns end] - $first_pair) / $m7_pitch)) + 1}]
 add_pdn_stripe -grid unit -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m7_pitch -offset $m7_offset \
     -number_of_straps $m7_pairs -nets $unit_nets
-foreach {left right} [list $core_left [expr {[lindex $columns 0] - $macro_halo}] \
-                          [expr {[lindex $columns end] + $macro_halo}] $core_right] {
-    set offset [expr {round((($left + $right - $m7_pair) / 2.0 + $m7_width / 2.0 - $core_left) / 0.004) * 0.004}]
-    add_pdn_stripe -grid unit -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m7_pitch -offset $offset \
-        -number_of_straps 1 -nets $unit_nets
+set west_left $core_left
+set west_right [expr {[lindex $columns 0] - $macro_halo}]
+set offset [expr {round((($west_left + $west_right - $m7_pair) / 2.0 + $m7_width / 2.0 - $core_left) / 0.004) * 0.004}]
+add_pdn_stripe -grid unit -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m7_pitch -offset $offset \
+    -number_of_straps 1 -nets $unit_nets
+# The east margin beside the partitions draws VDD_AON along its M7 alone, from the spine and
+# the north and south bands, and the output FIFO's registers spill into it. With one pair there
+# VDD_AON dropped 1.819% at y = 221 um against 0.84% at the spine's east end, so that margin
+# takes a second VDD_AON strap beside its pair.
+set east_left [expr {[lindex $columns end] + $macro_halo}]
+set east_right $core_right
+set east_set [expr {3 * $m7_width + 2 * $m7_spacing}]
+if {$east_set > $east_right - $east_left} {
+    fail [format "the east margin's three M7 straps need %.3f um and have %.3f um" $east_set [expr {$east_right - $east_left}]]
 }
+set offset [expr {round((($east_left + $east_right - $east_set) / 2.0 + $m7_width / 2.0 - $core_left) / 0.004) * 0.004}]
+add_pdn_stripe -grid unit -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m7_pitch -offset $offset \
+    -number_of_straps 1 -nets [list $always_on_net $ground_net $always_on_net]
 
 # M8 runs across the die in five bands: VDD_RE and VSS over each partition row, which tie
 # the four partitions of a row together, and VDD_AON and VSS in the spine and along the

@@ -62,6 +62,10 @@ set core_first_chain 32
 set ring_chain 36
 # a synchronizer's first stage may lie inside a chain, never at its end
 set synchronizer_first_stage {*.stage1$*}
+# A chain's last flop drives scan_out in every mode, so it must be one that reset sets
+# (Yosys names those $_SDFF*). A chain that ended on a ring address register, which no reset
+# clears, left scan_out[33] unknown in the clamp simulation.
+set chain_end_pattern {*$_SDFF*}
 
 # clock trees
 # The trunk runs in the west margin, 1.5 um from the die edge, with a BUFx24 every 150 um.

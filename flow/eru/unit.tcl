@@ -86,10 +86,10 @@ proc flop_clock_port {inst} {
     fail "no clock port found for [$inst getName]"
 }
 
-# The unit's chains: all scan flops on them, each chain on one clock, none ending on a
-# synchronizer's first stage
+# The unit's chains: all scan flops on them, each chain on one clock, each ending on a flop
+# that reset sets and that is no synchronizer's first stage
 proc check_unit_chains {} {
-    global scan_chains core_first_chain ring_chain synchronizer_first_stage
+    global scan_chains core_first_chain ring_chain synchronizer_first_stage chain_end_pattern
     if {[catch {scan_trace [expr {$ring_chain - $core_first_chain + 1}] scan_in scan_out $core_first_chain} lengths]} {
         fail "scan chains: $lengths"
     }
@@ -104,6 +104,9 @@ proc check_unit_chains {} {
         if {[string match $synchronizer_first_stage [[lindex $members end] getName]]} {
             fail "chain $chain ends on the synchronizer stage [[lindex $members end] getName]"
         }
+        if {![string match $chain_end_pattern [[lindex $members end] getName]]} {
+            fail "chain $chain ends on [[lindex $members end] getName], which no reset sets"
+        }
     }
     puts "scan chains $core_first_chain to $ring_chain: lengths $lengths"
     return $lengths
@@ -112,9 +115,10 @@ proc check_unit_chains {} {
 # The unit's chains run as loops from the west end, where their ports are. The flops of one
 # clock, sorted from south to north, are split into equal chains, and each chain into a southern
 # band that is walked east and a northern band that is walked back west, in columns of the given
-# width. No chain ends on a flop that matches last_pattern (a synchronizer's first stage, which
-# must not drive a port), so such a flop trades places with the nearest one before it.
-proc stitch_unit_chains {flops numbers column buffer_cell last_pattern} {
+# width. A chain ends on a flop that matches end_pattern and not last_pattern (a
+# synchronizer's first stage, which must not drive a port), so the nearest such flop before
+# the end trades places with the last one.
+proc stitch_unit_chains {flops numbers column buffer_cell last_pattern end_pattern} {
     set located {}
     foreach inst $flops {
         lassign [$inst getLocation] x y
@@ -136,11 +140,12 @@ proc stitch_unit_chains {flops numbers column buffer_cell last_pattern} {
 
         set end [expr {[llength $order] - 1}]
         set swap $end
-        while {$swap >= 0 && [string match $last_pattern [[lindex $order $swap] getName]]} {
+        while {$swap >= 0 && ([string match $last_pattern [[lindex $order $swap] getName]]
+                              || ![string match $end_pattern [[lindex $order $swap] getName]])} {
             incr swap -1
         }
         if {$swap < 0} {
-            fail "every flop of chain $chain matches $last_pattern"
+            fail "no flop of chain $chain can end it"
         }
         if {$swap != $end} {
             set moved [lindex $order $swap]
