@@ -12,7 +12,7 @@ power, clock, reset, test and time the two units.
 
 Figures from runs name their run. Unless noted, they come from the layouts of
 release 1.0 (see the run records) and from the hand-off views built on those
-layouts. The outline and every pin position are read from the abstract,
+layouts; the clock, IR and power figures come from release 1.3. The outline and every pin position are read from the abstract,
 so they follow the next floorplan without a change to this text.
 
 Views
@@ -122,22 +122,23 @@ skew that the port budgets allow.
      - unit timing model, no derate, rising edge (estimate)
      - runs
    * - SS
-     - 463.1 to 550.4 ps (limit 595 ps)
+     - 457.0 to 521.4 ps (limit 595 ps)
      - 416.1 to 510.4 ps
-     - own check ``flat-timing`` of release 1.0, and ``eru_SS.lib``
+     - own check ``flat-timing`` of release 1.3, and ``eru_SS.lib`` of release 1.0
    * - TT
      - not run
      - 338.0 to 416.3 ps
      - ``eru_TT.lib``
    * - FF
-     - 323.8 to 392.0 ps
+     - 314.0 to 369.4 ps
      - 293.2 to 367.1 ps
-     - own check ``flat-timing`` of release 1.0, and ``eru_FF.lib``
+     - own check ``flat-timing`` of release 1.3, and ``eru_FF.lib`` of release 1.0
 
-The skew over all registers of a unit, measured flat, is 87.3 ps at SS and
-68.3 ps at FF against a limit of 100 ps. The trunk and H-tree bring the
-partition clock pins to 304.6 to 329.1 ps at SS, and the partitions' own
-trees reach their sinks 152.0 to 211.3 ps after the pin.
+The skew over all registers of a unit, measured flat, is 64.4 ps at SS and
+55.4 ps at FF against a limit of 100 ps (release 1.3). The trunk and H-tree
+bring the partition clock pins to 292.9 to 299.0 ps at SS, and the
+partitions' own trees reach their sinks 158.8 to 201.6 ps after the pin, the
+register files' clock pins behind their gates 161.9 to 177.5 ps.
 
 The model's figures have no derate and rest on the partition's timing view.
 The hand-off check compares them with flat timing under the same conditions
@@ -231,21 +232,19 @@ the package and the chip's own grid is not part of these figures.
      - run
    * - partition, ``VDD`` / ``VSS``
      - 0.6%
-     - 0.30% / 0.53%
-     - partition sign-off, release 1.0
+     - 0.19% / 0.27%
+     - partition sign-off, release 1.3
    * - unit, ``VDD_RE`` / ``VSS`` / ``VDD_AON``
      - 1.8%
-     - 1.21% / 1.13% / 1.61%
-     - unit sign-off, release 1.0
+     - 0.66% / 0.77% / 1.39%
+     - unit sign-off, release 1.3
 
-The unit draws 504.9 mW in the peak workload at SS (unit sign-off, release
-1.0). With the register files' port clocks gated (release 1.3), the first
-build of release 1.3 (commit bc3b21a, not signed off) drew 195.7 mW at the
-register files' view energy and 279.2 mW with every register file held at
-1.5 mW, the figure that its IR analysis used: 0.19% and 0.43% in the
-partition, and 0.66%, 0.69% and 1.73% on ``VDD_RE``, ``VSS`` and
-``VDD_AON`` in the unit. These rest on the register file's typical-only
-view and are estimates.
+With the register files' port clocks gated, the unit of release 1.3 draws
+195.7 mW in the peak workload at SS at the register files' view energy, and
+279.2 mW with every register file held at 1.5 mW, the figure that the IR
+analysis of the table above used (a partition 23.1 mW and 33.6 mW). Up to
+release 1.2 the unit drew 504.9 mW. These figures rest on the register
+file's typical-only view and are estimates.
 
 Power intent and sequence
 -------------------------
@@ -485,7 +484,7 @@ What was not checked
   timing models and of the unit run that takes the partitions by their
   models, insertion delay included.
 * The unit is not signed off: its sign-off run reads every check passed
-  but DRC, whose markers lie on the register files' LEF pins (846 M4.S.2 and 570 M4.W.5 in the sampled windows of release 1.0, and the same in releases 1.1 and 1.2), because
+  but DRC, whose markers lie on the register files' LEF pins (846 M4.S.2 and 570 M4.W.5 in the sampled windows of releases 1.0 to 1.2, and 834 and 598 in release 1.3), because
   the kit has no layout for that macro and sign-off judges its drawn pins
   inside the hardened partitions. That row is a fault of the tool, and the
   own check ``macro-pin-drc-unit`` holds every marker to those pins.

@@ -891,7 +891,10 @@ leakage, so the partition's power configuration adds 0.87 mW to every copy
 (``macro_mw``), and sign-off's power and IR runs both carry it. The power
 figure of a partition is then the view's energy plus 12 × 0.87 = 10.44 mW,
 and the unit's 96 × 0.87 = 83.52 mW, and release 1.3's power goals are set
-on the view's energy alone (30.9 mW a partition, 252.4 mW for the unit). In the
+on the view's energy alone (30.9 mW a partition, 252.4 mW for the unit).
+Release 1.3 reads 23.12 mW and 195.73 mW there, estimates on the typical-only
+view, and its register-file clock pins lie 161.9 to 177.5 ps after the
+partition pin at SS. In the
 cycles in which a macro's two ports are both clocked it draws 4.47 mW, as
 every macro did in every cycle before gating. Static IR averages that over the
 interval, and the analysis does not cover the drop in such a stretch.

@@ -16,8 +16,9 @@ chip and their check in `hand-off views <handoff.rst>`_ and `hand-off hold
 <unit_channels.rst>`_, `clock nets through the ECO route
 <eco_clock_nets.rst>`_, `CI time <ci_time.rst>`_, `unit repeatability
 <unit_repeatability.rst>`_ and `power recovery <power_recovery.rst>`_
-(the baseline of release 1.3), and the first build of release 1.3 in
-`first build of release 1.3 <release_1_3_first_build.rst>`_.
+(the baseline of release 1.3), the first build of release 1.3 in
+`first build of release 1.3 <release_1_3_first_build.rst>`_, and release 1.3
+in `release 1.3 <release_1_3.rst>`_.
 
 .. list-table::
    :header-rows: 1
@@ -292,3 +293,48 @@ chip and their check in `hand-off views <handoff.rst>`_ and `hand-off hold
      - 0
      - 0 (router)
      - as build A
+   * - `unit repeatability <unit_repeatability.rst>`_, trial of 1036e0a's inputs with d09ccfa's global route
+     - eru
+     - GDS, from the trial's tree repair; every trunk net on its planned layers
+     - met, TNS 0.0 at SS (flow's report)
+     - 0
+     - +8.0 (flow's report)
+     - 0
+     - 0 (router)
+     - 161,296 (die)
+   * - `release 1.3 <release_1_3.rst>`_, build of d09ccfa
+     - rate_partition
+     - ``make -j2 signoff`` from an empty folder, ``SIGNOFF PASS``
+     - +10.9 (sign-off)
+     - 0
+     - +7.6 (sign-off)
+     - 0
+     - 0 (router), 0 (sign-off's routing check and DRC)
+     - 16,016 (core)
+   * - `release 1.3 <release_1_3.rst>`_, build of d09ccfa
+     - eru
+     - ``make -j2 signoff`` from an empty folder, sign-off FAIL on VDD_AON drop (1.819%) and two pending rows to remove; own check ``clamp`` fails on ``scan_out[33]``; DRC open on the tool row
+     - +15.4 (sign-off)
+     - 0
+     - +8.0 (sign-off)
+     - 0
+     - 0 (router), 0 (sign-off's routing check), 1,432 (DRC deck, all on the macros' pins)
+     - 161,296 (die)
+   * - `release 1.3 <release_1_3.rst>`_ (6b42e0f)
+     - rate_partition
+     - ``make -j2 signoff`` from an empty folder, ``SIGNOFF PASS``, also with ``--release``
+     - +10.9 (sign-off)
+     - 0
+     - +7.6 (sign-off)
+     - 0
+     - 0 (router), 0 (sign-off's routing check and DRC)
+     - 16,016 (core)
+   * - `release 1.3 <release_1_3.rst>`_ (6b42e0f)
+     - eru
+     - ``make -j2 signoff`` from an empty folder, ``SIGNOFF OPEN`` on the DRC tool row and the record; every own check passes
+     - +26.6 (sign-off)
+     - 0
+     - +8.1 (sign-off)
+     - 0
+     - 0 (router), 0 (sign-off's routing check), 1,432 (DRC deck, all on the macros' pins)
+     - 161,296 (die)

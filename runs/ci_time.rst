@@ -110,4 +110,6 @@ Later runs
 ``.ci/run`` from a clean clone with an empty build folder and an empty HOME
 passed at commit fd37539 in 620.1 s, with two clean builds running beside
 it, at commit 10cd091 in 476.4 s, with one unit flow beside it, and at commit
-11cbe5f in 462.3 s. The unit's function run stayed the longest part.
+11cbe5f in 462.3 s. At commit d09ccfa it passed in 494.9 s, with a ``make -j2
+signoff`` beside it in its unit's detailed route. The unit's function run
+stayed the longest part.

@@ -448,7 +448,10 @@ a group of its own), from that build's own sign-off results: the partition
 draws 23.12 mW at the view energy (33.56 mW with the addition) and the unit
 195.71 mW (279.23 mW), the twelve register files' clock pins 15.16 mW, and
 the unit has 1,026 hold buffers, 195 of them on scan paths. The tables are
-in `first build of release 1.3 <release_1_3_first_build.rst>`_.
+in `first build of release 1.3 <release_1_3_first_build.rst>`_. Release 1.3
+itself (commit 6b42e0f) reads 23.12 mW and 195.73 mW at the view energy and
+856 unit hold buffers (307 on scan paths), from the same script on its
+build (`release 1.3 <release_1_3.rst>`_).
 
 Not checked
 -----------

@@ -311,6 +311,12 @@ d09ccfa's global route stage, and that build reached the unit's GDS:
      - 0.0 and +8.0 (build A of bc3b21a: -22.0 and +8.1)
 
 
+The clean build of commit d09ccfa (`release 1.3 <release_1_3.rst>`_) then
+ran the same global route from its own tree repair, in another folder. All
+61 of its unit reports equal this trial's, and so do its final DEF, netlist
+and SPEF but for the header, so the blocked runs repeat from build to
+build.
+
 Not done
 --------
 
