@@ -111,5 +111,6 @@ Later runs
 passed at commit fd37539 in 620.1 s, with two clean builds running beside
 it, at commit 10cd091 in 476.4 s, with one unit flow beside it, and at commit
 11cbe5f in 462.3 s. At commit d09ccfa it passed in 494.9 s, with a ``make -j2
-signoff`` beside it in its unit's detailed route. The unit's function run
-stayed the longest part.
+signoff`` beside it in its unit's detailed route, and at commit 37ab98a
+(release 1.3's records) in 490.3 s, with the unit's ``--release`` run beside
+it. The unit's function run stayed the longest part.

@@ -10,19 +10,22 @@ margin a second VDD_AON strap. One clone of that commit, with an empty build
 folder, was built by ``make -j2 signoff`` from synthesis to the last check,
 and no other sign-off run of the unit ran beside it. The partition is signed
 off (``SIGNOFF PASS rate_partition``, also in its ``--release`` run with the
-lock compared). The unit reads ``SIGNOFF OPEN eru``, open on the DRC tool row and on its record, which held release 1.2's figures until the record run. Every one of the 26 own checks of ``make signoff`` passes.
-The figures that rest on the register file's typical-only view (power, IR
+lock compared). The unit reads ``SIGNOFF OPEN eru``, open on the DRC tool
+row and on its record, which held release 1.2's figures until the record
+run. Every one of the 26 own checks of ``make signoff`` passes. The figures that rest on the register file's typical-only view (power, IR
 and the register files' paths) are estimates.
 
 How it was built
 ----------------
 
 The clone's ``build`` was a link to an empty folder. ``make -j2 signoff``
-took 139.8 (8,385.6 s) and exited 0 min. While the unit's flow ran, ``signoff run --record`` and
-then ``--release`` ran on the partition from the project's checkout at the
+took 139.8 min (8,385.6 s) and exited 0. While the unit's flow ran,
+``signoff run --record`` and then ``--release`` ran on the partition from the project's checkout at the
 same commit with the same build folder, so that the lock was compared. After
-the make, ``signoff run --record`` ran on the unit with ``--only`` on the checks that give the recorded figures (lock, design, bench, size, placement, routing, power, slack, sdc, constrained, exceptions, goals and record), and then
-``signoff run --release`` on the unit, each alone. ``runs/signoff.csv`` is
+the make, ``signoff run --record`` ran on the unit with ``--only`` on the
+checks that give the recorded figures (lock, design, bench, size,
+placement, routing, power, slack, sdc, constrained, exceptions, goals and
+record), and then ``signoff run --release`` on the unit, each alone. ``runs/signoff.csv`` is
 the one that those record runs wrote. The unit's record run read
 ``signoff/pending`` as committed, with the row ``eru:record:*`` that covered
 the stale record; it wrote its 15 figures and then failed its record item
@@ -45,7 +48,7 @@ of commit 6b42e0f, besides ``runs/signoff.csv`` and the DRC row's text.
    * - ``eru``
      - 6
      - 77.3 min of stage time: detailed route 30.4 min, ECO stage 19.6 min, views 6.5 min
-     - 37 min in the make (DRC, its longest check, 2,122 s), beside the own checks; 13.8 min with ``--record`` and its ``--only`` list, and (running when this was written) with ``--release``
+     - 37 min in the make (DRC, its longest check, 2,122 s), beside the own checks; 13.8 min with ``--record`` and its ``--only`` list, and 36.1 min with ``--release`` (DRC 2,159 s)
 
 Verdicts
 --------
@@ -76,7 +79,16 @@ Verdicts
          fail pending/*: nothing fails under the pending row eru:record:*: remove the row
          note: 15 figures were written to runs/signoff.csv, not compared
 
-   signoff run --release, unit (6b42e0f): running when this was written
+   signoff run --release, unit (6b42e0f):
+   SIGNOFF FAIL eru (not signed off): 29 passed; failed: drc; not applicable: frozen, antenna, rebuilt, faults
+   FAIL  drc          3 of 5 items passed, 2159 s
+         fail rule/M4.S.2: 834 of 'Min. horizontal spacing between M4 : 40nm' at (554.09, 274.37) in eru, ...
+         fail rule/M4.W.5: 598 of 'Min. horizontal width of M4 : 44nm' at (554.09, 275.81) in eru, ...
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+
+Under ``--release`` the open DRC tool row fails, and it is the unit's only
+failing check: lock, record and goals pass with the rest.
 
 Before and after
 ----------------
