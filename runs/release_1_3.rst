@@ -25,8 +25,10 @@ same commit with the same build folder, so that the lock was compared. After
 the make, ``signoff run --record`` ran on the unit with ``--only`` on the
 checks that give the recorded figures (lock, design, bench, size,
 placement, routing, power, slack, sdc, constrained, exceptions, goals and
-record), and then ``signoff run --release`` on the unit, each alone. ``runs/signoff.csv`` is
-the one that those record runs wrote. The unit's record run read
+record), and then ``signoff run --release`` on the unit, each alone. ``make handoff``, run
+after them in the clone, found every hand-off view built by the make, and
+its ``MANIFEST.txt`` names commit 6b42e0f. ``runs/signoff.csv`` is the one
+that those record runs wrote. The unit's record run read
 ``signoff/pending`` as committed, with the row ``eru:record:*`` that covered
 the stale record; it wrote its 15 figures and then failed its record item
 on that row, under which nothing failed any more. The row was removed before
