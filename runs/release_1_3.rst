@@ -292,7 +292,7 @@ Open
   ``eru:drc:rule/M4.*`` (834 M4.S.2 and 598 M4.W.5 markers, all on the
   register files' LEF pins inside the partitions; ``macro-pin-drc-unit``
   passes), so its ``--release`` run fails on that row.
-* The views' hold margins by pin class (step 5 of the plan of this release)
+* The views' hold margins by pin class
   were not written, and the largest class of the partition's hold buffers
   (760 on the partition pins' inputs) was not fixed at its cause. The unit's
   link inputs took 318 hold buffers.
