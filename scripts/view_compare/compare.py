@@ -7,7 +7,7 @@ import sys
 
 TOLERANCE_PS = 1.0
 SECTIONS = ["Inputs", "Clock reference", "Rows", "Run"]
-CLASSES = ["link", "cfg", "weight", "interval_start", "rate", "part_ready", "drop", "scan_in", "scan_out", "rst_n"]
+CLASSES = ["link", "cfg", "weight", "weight_credit", "interval_start", "rate", "part_ready", "drop", "scan_in", "scan_out", "rst_n"]
 ROWS = ["north", "south"]
 CHECKS = ["setup", "hold"]
 COLUMNS = ["class", "row", "check", "pins", "slack", "startpoint", "endpoint", "reference", "launch", "capture"]

@@ -43,7 +43,8 @@ set_inputs() {
     export COMPARE_SDC=${COMPARE_SDC:-constraints/eru/func.sdc}
     export COMPARE_UNIT_SPEF=${unit_spef_given:-$(default_spef eru "$corner")}
     export COMPARE_PARTITION_SPEF=${partition_spef_given:-$(default_spef rate_partition "$corner")}
-    partition_view=${partition_view_given:-build/rate_partition/views/rate_partition_$corner.lib}
+    # the views that the unit's sign-off reads, with the hold margins by pin class
+    partition_view=${partition_view_given:-build/rate_partition/views/rate_partition_margined_$corner.lib}
 }
 
 # One sta session: side, folder, name of its files, and the view it reads

@@ -9,7 +9,8 @@ set rows {north {0 1 2 3} south {4 5 6 7}}
 set classes {
     link           {link_valid[*] link_dest[*] link_length[*] link_qdepth[*]}
     cfg            {cfg_*}
-    weight         {weight_valid weight_link[*] weight_dest[*] weight_value[*] weight_credit}
+    weight         {weight_valid weight_link[*] weight_dest[*] weight_value[*]}
+    weight_credit  {weight_credit}
     interval_start {interval_start}
     rate           {rate_valid rate_dest[*] rate_value[*] rate_enable[*]}
     part_ready     {part_ready}
