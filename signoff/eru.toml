@@ -9,7 +9,8 @@ odb = "build/eru/final.odb"
 gds = "build/eru/final.gds"
 
 # The routed partition's views; CI's early run gives the placed partition's by
-# -D partition_views=build/rate_partition/placed_views.
+# -D partition_views=build/rate_partition/placed_views. The unit is timed with the views that
+# carry the hold margins by pin class (constraints/views/rate_partition_hold_margins.tcl).
 [vars]
 partition_views = "build/rate_partition/views"
 
@@ -17,7 +18,7 @@ partition_views = "build/rate_partition/views"
 name = "rate_partition"
 lef = "$partition_views/rate_partition.lef"
 gds = "build/rate_partition/final.gds"
-lib = { slow = "$partition_views/rate_partition_SS.lib", typical = "$partition_views/rate_partition_TT.lib", fast = "$partition_views/rate_partition_FF.lib" }
+lib = { slow = "$partition_views/rate_partition_margined_SS.lib", typical = "$partition_views/rate_partition_margined_TT.lib", fast = "$partition_views/rate_partition_margined_FF.lib" }
 
 [[macro]]
 name = "fakeregfile_128x64"

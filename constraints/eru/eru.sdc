@@ -123,15 +123,17 @@ set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 # boundary in flat timing. With the views, the port budgets count from the unit's own
 # registers, whose mean clock arrival lay 13 to 17 ps before the mean over all registers in
 # flat timing of the third pass, so the partitions' clock pins carry 40 ps more setup
-# uncertainty. In hold, the derates act on up to 190 ps of clock inside the partition and on
-# up to 160 ps of hold buffers behind its inputs, and with 10 ps the views were still 11 ps
-# kinder than flat timing at SS, so the pins carry 24 ps more hold uncertainty. A view's
+# uncertainty. In hold, the derates act on the clock inside the partition and on the paths
+# behind its inputs, by an amount that differs from one pin class to the next. The unit reads
+# the views that carry a hold margin by pin class for it
+# (constraints/views/rate_partition_hold_margins.tcl), so the pins keep the clock's own 8 ps
+# of hold uncertainty, set here beside their setup value. A view's
 # clock-to-output arc is the latest path to its pin, while flat timing found the shortest
 # one to the same pin up to 27 ps (10%) earlier than the arc with its 5%, and the latest up
 # to 15 ps later. So the arcs take 20% early and 10% late.
 if {[llength [get_lib_cells -quiet */rate_partition]]} {
     set_clock_uncertainty -setup 76 [get_pins u_partition_*/clk]
-    set_clock_uncertainty -hold 32 [get_pins u_partition_*/clk]
+    set_clock_uncertainty -hold 8 [get_pins u_partition_*/clk]
     set_timing_derate -early 0.80 -cell_delay [get_lib_cells */rate_partition]
     set_timing_derate -late 1.10 -cell_delay [get_lib_cells */rate_partition]
 }

@@ -11,17 +11,19 @@ ERU_LOGS := $(ERU_BUILD)/logs
 ERU_RTL ?= $(sort $(wildcard rtl/common/*.sv)) rtl/macro/fakeregfile_128x64.v \
 	$(sort $(wildcard rtl/partition/*.sv)) $(sort $(wildcard rtl/top/*.sv))
 
-# the partition's abstract and timing views, from its own flow
+# the partition's abstract and timing views, from its own flow: the unit's stages read the views
+# with the hold margins by pin class, and the unit's own timing models the views without them
 ERU_PARTITION_VIEWS ?= $(RP_BUILD)/views
 ERU_PARTITION_LEF := $(ERU_PARTITION_VIEWS)/rate_partition.lef
-ERU_PARTITION_LIBS := $(foreach corner,SS TT FF,$(ERU_PARTITION_VIEWS)/rate_partition_$(corner).lib)
+ERU_PARTITION_LIBS := $(foreach corner,SS TT FF,$(ERU_PARTITION_VIEWS)/rate_partition_margined_$(corner).lib)
+ERU_PARTITION_BARE_LIBS := $(foreach corner,SS TT FF,$(ERU_PARTITION_VIEWS)/rate_partition_$(corner).lib)
 ERU_PARTITION_CLOCK := $(ERU_PARTITION_VIEWS)/rate_partition_clock.txt
 
 # this level runs on 6 threads, whatever the others take
 ERU_THREADS := 6
 ERU_OPENROAD = timeout $(STAGE_TIMEOUT) $(OPENROAD) -no_init -no_splash -threads $(ERU_THREADS) -exit
 ERU_ENV = BUILD_DIR=$(ERU_BUILD) RTL_FILES="$(ERU_RTL)" FLOW_THREADS=$(ERU_THREADS) \
-	PARTITION_LEF=$(ERU_PARTITION_LEF) PARTITION_LIB=$(ERU_PARTITION_VIEWS)/rate_partition_SS.lib \
+	PARTITION_LEF=$(ERU_PARTITION_LEF) PARTITION_LIB=$(ERU_PARTITION_VIEWS)/rate_partition_margined_SS.lib \
 	PARTITION_CLOCK=$(ERU_PARTITION_CLOCK)
 
 # $(call eru_timed,STAGE): prefix of a stage's command that adds its wall time to logs/times.txt
@@ -30,9 +32,9 @@ eru_timed = /usr/bin/time -f "$(1) %e s" -a -o $(ERU_LOGS)/times.txt
 # content stamps, one a stage
 ERU_OPENROAD_TCL := $(ERU_SETTINGS) $(ERU_UNIT_TCL) $(COMMON_TCL)
 ERU_STAGE_INPUTS_synth := $(ERU_RTL) $(ERU_FLOW)/synth.tcl $(ERU_SETTINGS) flow/common/platform.tcl \
-	$(ERU_PARTITION_VIEWS)/rate_partition_SS.lib
+	$(ERU_PARTITION_VIEWS)/rate_partition_margined_SS.lib
 ERU_STAGE_INPUTS_floorplan := $(ERU_FLOW)/floorplan.tcl $(ERU_FLOW)/pins.tcl $(ERU_OPENROAD_TCL) \
-	$(ERU_PARTITION_LEF) $(ERU_PARTITION_VIEWS)/rate_partition_SS.lib
+	$(ERU_PARTITION_LEF) $(ERU_PARTITION_VIEWS)/rate_partition_margined_SS.lib
 ERU_STAGE_INPUTS_pdn := $(ERU_FLOW)/pdn.tcl $(ERU_FLOW)/bumps.tcl $(ERU_OPENROAD_TCL)
 ERU_STAGE_INPUTS_scan := $(ERU_FLOW)/scan.tcl $(ERU_OPENROAD_TCL)
 ERU_STAGE_INPUTS_global_place := $(ERU_FLOW)/global_place.tcl $(ERU_OPENROAD_TCL) $(ERU_SDC)
@@ -50,7 +52,7 @@ ERU_STAGE_INPUTS_picture := $(ERU_FLOW)/picture.py $(ERU_PARTITION_LEF)
 # A missing view or partition GDS is built by the partition's flow before a stamp reads it,
 # also under make -j. Synthesis reads only the slow view, so CI can synthesize the unit
 # against the placed partition's view.
-$(ERU_BUILD)/stamps/synth.hash: FORCE | $(ERU_PARTITION_VIEWS)/rate_partition_SS.lib
+$(ERU_BUILD)/stamps/synth.hash: FORCE | $(ERU_PARTITION_VIEWS)/rate_partition_margined_SS.lib
 	@$(STAMP) $@ $(ERU_STAGE_INPUTS_synth)
 
 $(ERU_BUILD)/stamps/%.hash: FORCE | $(ERU_PARTITION_LEF) $(ERU_PARTITION_LIBS) $(ERU_PARTITION_CLOCK) $(RP_BUILD)/final.gds

@@ -16,9 +16,13 @@ ERU_VIEWS := $(ERU_BUILD)/views
 ERU_VIEWS_SDC := constraints/views/eru.sdc
 ERU_VIEWS_INPUTS := flow/eru/views.tcl flow/common/capacitance_ranges.tcl $(ERU_VIEWS_SDC) $(ERU_SDC) $(ERU_SETTINGS) $(ERU_UNIT_TCL) $(COMMON_TCL)
 
-$(ERU_VIEWS)/eru_%.lib: $(ERU_BUILD)/final.odb $(ERU_PARTITION_LIBS) $(ERU_VIEWS_INPUTS)
+# The models are written with the partitions' views as write_timing_model gives them, without
+# the hold margins by pin class that the unit's own timing carries, so that they stay within the
+# hand-off check's tolerances of flat timing.
+$(ERU_VIEWS)/eru_%.lib: $(ERU_BUILD)/final.odb $(ERU_PARTITION_BARE_LIBS) $(ERU_VIEWS_INPUTS)
 	@mkdir -p $(ERU_VIEWS)
-	$(ERU_ENV) FLOW_THREADS=1 VIEW_CORNER=$* VIEWS_DIR=$(ERU_VIEWS) VIEWS_SDC=$(ERU_VIEWS_SDC) \
+	$(ERU_ENV) PARTITION_LIB=$(ERU_PARTITION_VIEWS)/rate_partition_SS.lib \
+		FLOW_THREADS=1 VIEW_CORNER=$* VIEWS_DIR=$(ERU_VIEWS) VIEWS_SDC=$(ERU_VIEWS_SDC) \
 		$(call eru_timed,views_$*) $(HANDOFF_OPENROAD) flow/eru/views.tcl $(call log,$(ERU_LOGS)/13_views_$*.log)
 
 # The pattern chain would otherwise make these intermediate and delete them after the copy.

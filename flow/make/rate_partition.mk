@@ -23,7 +23,8 @@ RP_STAGE_INPUTS_detail_route := $(RP_FLOW)/detail_route.tcl $(RP_SETTINGS) $(COM
 RP_STAGE_INPUTS_eco := flow/common/extract.tcl flow/common/eco.tcl $(RP_FLOW)/eco.tcl $(RP_FLOW)/eco_route.tcl $(RP_SETTINGS) $(COMMON_TCL) $(RP_SDC)
 RP_STAGE_INPUTS_final := $(RP_FLOW)/final.tcl $(RP_SETTINGS) $(COMMON_TCL) $(RP_SDC)
 RP_STAGE_INPUTS_gds := flow/common/gds.py flow/make/common.mk
-RP_STAGE_INPUTS_views := $(RP_FLOW)/views.tcl flow/common/capacitance_ranges.tcl $(RP_SETTINGS) $(COMMON_TCL) $(RP_SDC)
+RP_STAGE_INPUTS_views := $(RP_FLOW)/views.tcl flow/common/capacitance_ranges.tcl constraints/views/rate_partition_hold_margins.tcl \
+	$(RP_SETTINGS) $(COMMON_TCL) $(RP_SDC)
 RP_STAGE_INPUTS_picture := $(RP_FLOW)/picture.py $(RP_SETTINGS)
 RP_STAGE_INPUTS_check := scripts/check_floorplan.tcl $(RP_SETTINGS) $(COMMON_TCL)
 RP_STAGE_INPUTS_fault := scripts/rotate_macro.tcl scripts/check_floorplan.tcl $(RP_SETTINGS) $(COMMON_TCL)
@@ -90,7 +91,7 @@ $(RP_BUILD)/final.gds: $(RP_BUILD)/final.odb $(RP_BUILD)/stamps/gds.hash
 		timeout $(STAGE_TIMEOUT) $(KLAYOUT) -zz -r flow/common/gds.py $(call log,$(RP_LOGS)/11_gds.log)
 
 RP_VIEWS := $(RP_BUILD)/views/rate_partition.lef $(RP_BUILD)/views/rate_partition_clock.txt \
-	$(foreach corner,SS TT FF,$(RP_BUILD)/views/rate_partition_$(corner).lib)
+	$(foreach corner,SS TT FF,$(RP_BUILD)/views/rate_partition_$(corner).lib $(RP_BUILD)/views/rate_partition_margined_$(corner).lib)
 
 # one session a corner, so no view takes another corner's clock-to-output
 $(RP_BUILD)/views/rate_partition_%.lib: $(RP_BUILD)/final.odb $(RP_BUILD)/stamps/views.hash
@@ -100,10 +101,15 @@ $(RP_BUILD)/views/rate_partition_%.lib: $(RP_BUILD)/final.odb $(RP_BUILD)/stamps
 $(RP_BUILD)/views/rate_partition.lef $(RP_BUILD)/views/rate_partition_clock.txt: $(RP_BUILD)/views/rate_partition_SS.lib
 	@test -f $@ || { echo "the SS session wrote no $@"; exit 1; }
 
+# the unit's views, with the hold margins by pin class, from the same session as each corner's view
+$(RP_BUILD)/views/rate_partition_margined_%.lib: $(RP_BUILD)/views/rate_partition_%.lib
+	@test -f $@ || { echo "the $* session wrote no $@"; exit 1; }
+
 # Views of the placed partition, for the unit's early sign-off in CI, which stops before the
 # partition's clock tree. Hand-off and the unit's flow read only the routed views.
 RP_PLACED_VIEWS := $(RP_BUILD)/placed_views
-RP_PLACED_VIEW_LIBS := $(foreach corner,SS TT FF,$(RP_PLACED_VIEWS)/rate_partition_$(corner).lib)
+RP_PLACED_VIEW_LIBS := $(foreach corner,SS TT FF,$(RP_PLACED_VIEWS)/rate_partition_$(corner).lib \
+	$(RP_PLACED_VIEWS)/rate_partition_margined_$(corner).lib)
 RP_VIEW_THREADS := 4
 RP_VIEW_OPENROAD = timeout $(STAGE_TIMEOUT) $(OPENROAD) -no_init -no_splash -threads $(RP_VIEW_THREADS) -exit
 
@@ -114,6 +120,9 @@ $(RP_PLACED_VIEWS)/rate_partition_%.lib: $(RP_BUILD)/6_placed.odb $(RP_BUILD)/st
 
 $(RP_PLACED_VIEWS)/rate_partition.lef: $(RP_PLACED_VIEWS)/rate_partition_SS.lib
 	@test -f $@ || { echo "the SS session wrote no $@"; exit 1; }
+
+$(RP_PLACED_VIEWS)/rate_partition_margined_%.lib: $(RP_PLACED_VIEWS)/rate_partition_%.lib
+	@test -f $@ || { echo "the $* session wrote no $@"; exit 1; }
 
 $(RP_BUILD)/rate_partition.png: $(RP_BUILD)/6_placed.odb $(RP_BUILD)/stamps/picture.hash
 	$(RP_ENV) timeout $(STAGE_TIMEOUT) $(KLAYOUT) -zz -r $(RP_FLOW)/picture.py $(call log,$(RP_LOGS)/8_picture.log)

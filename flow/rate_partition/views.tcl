@@ -123,12 +123,83 @@ for {set index 0} {$index < [llength $lines]} {incr index} {
 if {!$limited || !$tables} {
     fail "no input pin or check found in the timing model"
 }
+set text [set_capacitance_ranges [join $output \n] $capacitance_ranges]
 set file [open $view_dir/${design}_$corner.lib.tmp w]
-puts -nonewline $file [set_capacitance_ranges [join $output \n] $capacitance_ranges]
+puts -nonewline $file $text
 close $file
 puts "max_transition on $limited input pins, $tables checks as tables over $axis ps"
 puts "capacitance ranges on [dict size $capacitance_ranges] input pins"
+
+# the unit's view, with the hold margins by pin class
+# constraints/views/rate_partition_hold_margins.tcl gives the margins and their reasons. Every
+# hold check of an input pin takes its class's margin; a constrained pin of no class, or a class
+# with no pin, stops the stage.
+source constraints/views/rate_partition_hold_margins.tcl
+if {![dict exists $view_hold_margins_ps $corner]} {
+    fail "no hold margins for corner $corner"
+}
+set margins [dict get $view_hold_margins_ps $corner]
+proc hold_margin_class {pin classes} {
+    set found {}
+    dict for {class patterns} $classes {
+        foreach pattern $patterns {
+            if {[string match $pattern $pin]} {
+                lappend found $class
+                break
+            }
+        }
+    }
+    return $found
+}
+set margined {}
+set pin ""
+set timing_type ""
+set raised 0
+set used [dict create]
+foreach line [split $text \n] {
+    if {[regexp {^\s*bus\(} $line]} {
+        set pin ""
+    }
+    regexp {^\s*pin\("([^"]+)"\)} $line -> pin
+    if {[regexp {^\s*timing\(\) \{} $line]} {
+        set timing_type ""
+    }
+    regexp {^\s*timing_type : ([a-z_]+);} $line -> timing_type
+    if {$timing_type in {hold_rising hold_falling}
+            && [regexp {^(\s*)values\("([^"]+)"\);$} $line -> indent values]} {
+        set class [hold_margin_class $pin $view_hold_margin_classes]
+        if {[llength $class] != 1} {
+            fail "hold check on $pin falls in [llength $class] margin classes: $class"
+        }
+        if {![dict exists $margins $class]} {
+            fail "no hold margin for class $class at $corner"
+        }
+        set margin [dict get $margins $class]
+        set raised_values {}
+        foreach value [split $values ,] {
+            set value [string trim $value]
+            if {![string is double -strict $value]} {
+                fail "hold value $value of $pin is no number"
+            }
+            lappend raised_values [format %.5f [expr {$value + $margin}]]
+        }
+        set line "${indent}values(\"[join $raised_values ", "]\");"
+        dict incr used $class
+        incr raised
+    }
+    lappend margined $line
+}
+foreach class [dict keys $view_hold_margin_classes] {
+    if {![dict exists $used $class]} {
+        fail "hold margin class $class has no hold check in the $corner view"
+    }
+}
+set file [open $view_dir/${design}_margined_$corner.lib.tmp w]
+puts -nonewline $file [join $margined \n]
+close $file
+puts "hold margins on $raised hold tables: [join [lmap {class count} $used { string cat $class " " $count " at " [dict get $margins $class] " ps" }] {, }]"
 file rename -force $view_dir/${design}_$corner.lib.tmp $view_dir/${design}_$corner.lib
+file rename -force $view_dir/${design}_margined_$corner.lib.tmp $view_dir/${design}_margined_$corner.lib
 
 if {$corner eq "SS"} {
     write_abstract_lef -bloat_occupied_layers $view_dir/$design.lef.tmp
