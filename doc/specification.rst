@@ -1121,6 +1121,18 @@ the view's hold value on its own side. With 0 ps there, the partition's hold
 repair put a 103 ps (SS) hold buffer behind ``scan_in[0]``, which the unit's
 longest scan path then lacked.
 
+The other inputs but the link inputs and the test controls leave a unit
+register, and its clock-to-output and the spine wire always come before the
+pin. In release 1.3's flat timing (commit 6b42e0f) their earliest change
+reached the first load behind the pin 27.2 ps after the partition's mean
+register clock at FF and 67.2 ps after it at SS. With a minimum input delay
+of 0 they took 485 of the partition's 760 hold buffers behind its input pins
+(459 on ``cfg_*``), for delay that the unit's side adds anyway. Their hold
+budget is therefore 20 ps, 7 ps under the earliest at FF, and the unit's
+hold repair meets the view's hold value on its own side. The link inputs
+come from the unit's ports through a port buffer, and the test controls are
+held in every mode, so both keep 0.
+
 The unit times the partitions by timing views that ``write_timing_model``
 writes from the routed partition, one corner a session. The session reads
 only the clock and the test controls (``constraints/rate_partition/views.sdc``),
@@ -1136,11 +1148,47 @@ is driven with the transition that the H-tree delivers there (28 ps at SS,
 23 ps at TT, 21 ps at FF on the third pass), since an ideal edge puts the
 internal clock about 7 ps early at SS.
 
-What the views still leave out is covered in the unit's SDC. The 5% derates
-inside the partition cost 14 to 22 ps of setup at the boundary and, in hold,
-act on up to 190 ps of internal clock and 160 ps of hold buffers, so the
-partitions' clock pins carry 40 ps more setup and 24 ps more hold
-uncertainty. A view's clock-to-output arc
+What the views still leave out is covered in the unit's SDC and, for hold, in
+the views that the unit reads. The 5% derates inside the partition cost 14 to
+22 ps of setup at the boundary, so the partitions' clock pins carry 40 ps more
+setup uncertainty. In hold they act on the partition's clock tree and on the
+paths behind each input, by an amount that depends on the pin's class. The
+view stage therefore writes each corner's view twice: as
+``write_timing_model`` gives it (``rate_partition_CORNER.lib``, which the
+hand-off carries and from which the unit's own model is written), and with a
+hold margin by pin class added to every hold check
+(``rate_partition_margined_CORNER.lib``), which the unit's flow and sign-off
+read, with the clock's own 8 ps of hold uncertainty at the clock pins. Up to
+release 1.3's first record one uniform 24 ps stood for every class. The
+margins now come from that release's view comparison: each class keeps 3 ps
+less pessimism than it showed there, at SS and at FF.
+
+.. list-table:: Hold margins of the partition's views, ps (TT takes the larger of SS and FF)
+   :header-rows: 1
+
+   * - class
+     - SS
+     - FF
+   * - ``link_*``
+     - 18
+     - 8
+   * - ``cfg_*``
+     - 21
+     - 15
+   * - ``weight_*`` inputs
+     - 21
+     - 14
+   * - ``interval_start``
+     - 23
+     - 15
+   * - ``scan_in*``
+     - 15
+     - 6
+   * - ``rst_n``
+     - 22
+     - 15
+
+A view's clock-to-output arc
 is the latest path to its pin, and flat timing finds the shortest path to the
 same pin up to 10% earlier, so the views' arcs take a derate of 0.80 early and
 1.10 late. The view comparison (``scripts/view_compare``) holds the views
