@@ -48,6 +48,33 @@ output_ns = [0.0, 1.02]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 
+# The inputs that a unit register launches keep 20 ps of hold budget: the register's
+# clock-to-output and the spine wire put their earliest change 27.2 ps after the mean clock
+# arrival at FF in release 1.3's flat timing (specification, Partition ports).
+[[timing.port]]
+name = "cfg_*"
+input_ns = [0.02, 0.7]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "weight_*"
+input_ns = [0.02, 0.7]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "interval_start"
+input_ns = [0.02, 0.7]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "rst_n"
+input_ns = [0.02, 0.7]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
 [[timing.port]]
 name = "*"
 input_ns = [0.0, 0.7]
