@@ -272,29 +272,47 @@ foreach column {0 1 2 3} {
 }
 
 # stage counts
-# Each column takes the whole number of stages just below or above its own target. Of those
-# sixteen choices, the one whose mean over every unit register lies nearest the target wins,
-# because the port budgets count from that mean and flat timing counts from the mean over the
-# partitions' registers as well. Rounding each column alone left the mean 8 ps off.
+# Each column takes the whole number of stages just below or above its own target, and a
+# column whose registers already lie behind the target takes none. Of those choices, the one
+# whose columns lie nearest the target in the least-squares sense over every unit register
+# wins, so that each column's registers stay near the partitions' registers (flat skew) and
+# their mean near the target (the port budgets count from it). Rounding each column alone left
+# the mean 8 ps off. Choosing by the mean alone, the build of commit ac6e991 gave the east
+# column, already 2.1 ps behind the target, a stage to make up for the two columns left 31 to
+# 35 ps ahead of it, and its latest registers reached 559.7 ps at SS, 124 ps of flat skew.
 set best ""
 for {set choice 0} {$choice < 16} {incr choice} {
     set total 0.0
+    set squares 0.0
     set count 0
     set stage_counts {}
+    set allowed 1
     dict for {column row} $tap_table {
         lassign $row registers pin_arrival register_delay stage_delay low
-        set stages [expr {$low + (($choice >> $column) & 1)}]
+        set extra [expr {($choice >> $column) & 1}]
+        if {$extra && $register_delay >= $partition_clock_latency_ps} {
+            set allowed 0
+        }
+        set stages [expr {$low + $extra}]
         lappend stage_counts $stages
-        set total [expr {$total + $registers * ($register_delay + $stages * $stage_delay)}]
+        set column_delay [expr {$register_delay + $stages * $stage_delay}]
+        set total [expr {$total + $registers * $column_delay}]
+        set squares [expr {$squares + $registers * ($column_delay - $partition_clock_latency_ps) ** 2}]
         incr count $registers
     }
+    if {!$allowed} {
+        continue
+    }
+    set deviation [expr {sqrt($squares / $count)}]
     set error [expr {abs($total / $count - $partition_clock_latency_ps)}]
-    if {$best eq "" || $error < $best} {
-        set best $error
+    if {$best eq "" || $deviation < $best} {
+        set best $deviation
+        set best_error $error
         set chosen $stage_counts
     }
 }
-puts [format "tap stages %s, unit register mean %.1f ps from the target" $chosen $best]
+puts [format "tap stages %s, columns %.1f ps (root mean square) and unit register mean %.1f ps from the target" \
+    $chosen $best $best_error]
 
 dict for {column row} $tap_table {
     lassign $row registers pin_arrival register_delay stage_delay low source input
