@@ -17,8 +17,9 @@ chip and their check in `hand-off views <handoff.rst>`_ and `hand-off hold
 <eco_clock_nets.rst>`_, `CI time <ci_time.rst>`_, `unit repeatability
 <unit_repeatability.rst>`_ and `power recovery <power_recovery.rst>`_
 (the baseline of release 1.3), the first build of release 1.3 in
-`first build of release 1.3 <release_1_3_first_build.rst>`_, and release 1.3
-in `release 1.3 <release_1_3.rst>`_.
+`first build of release 1.3 <release_1_3_first_build.rst>`_, release 1.3
+in `release 1.3 <release_1_3.rst>`_, and the build of the views' hold margins
+by pin class in `hold margins by pin class <hold_by_class.rst>`_.
 
 .. list-table::
    :header-rows: 1
@@ -335,6 +336,24 @@ in `release 1.3 <release_1_3.rst>`_.
      - +26.6 (sign-off)
      - 0
      - +8.1 (sign-off)
+     - 0
+     - 0 (router), 0 (sign-off's routing check), 1,432 (DRC deck, all on the macros' pins)
+     - 161,296 (die)
+   * - `hold margins by pin class <hold_by_class.rst>`_ (ac6e991)
+     - rate_partition
+     - ``make -j2 signoff`` from an empty folder, ``SIGNOFF PASS``, also with ``--release``
+     - +19.9 (sign-off)
+     - 0
+     - +7.4 (sign-off)
+     - 0
+     - 0 (router), 0 (sign-off's routing check and DRC)
+     - 16,016 (core)
+   * - `hold margins by pin class <hold_by_class.rst>`_ (ac6e991)
+     - eru
+     - ``make -j2 signoff`` from an empty folder, sign-off FAIL on port skew (clocks), DRC open on the tool row; own checks ``flat-timing-SS`` (skew 124.0 ps) and ``view-compare`` fail
+     - +21.4 (sign-off)
+     - 0
+     - +1.2 (sign-off)
      - 0
      - 0 (router), 0 (sign-off's routing check), 1,432 (DRC deck, all on the macros' pins)
      - 161,296 (die)
