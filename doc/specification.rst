@@ -1159,7 +1159,7 @@ hand-off carries and from which the unit's own model is written), and with a
 hold margin by pin class added to every hold check
 (``rate_partition_margined_CORNER.lib``), which the unit's flow and sign-off
 read, with the clock's own 8 ps of hold uncertainty at the clock pins. Up to
-release 1.3's first record one uniform 24 ps stood for every class. The
+release 1.3 (commit 6b42e0f) one uniform 24 ps stood for every class. The
 margins now come from that release's view comparison: each class keeps 3 ps
 less pessimism than it showed there, at SS and at FF.
 

@@ -8,7 +8,7 @@
 #
 # A margin covers what the view leaves out of hold at its pins: the 5% derates inside the
 # partition on its clock tree and on the paths behind the pin, which flat timing applies. Up to
-# release 1.3's first record (commit 6b42e0f) one uniform margin of 24 ps (32 ps of hold
+# release 1.3 (commit 6b42e0f) one uniform margin of 24 ps (32 ps of hold
 # uncertainty on the clock pins) stood for every class. Its view comparison (functional mode,
 # worst hold path through each class in each row) read the views with that margin more
 # pessimistic than flat timing by these figures, in ps:
