@@ -1161,7 +1161,11 @@ hold margin by pin class added to every hold check
 read, with the clock's own 8 ps of hold uncertainty at the clock pins. Up to
 release 1.3 (commit 6b42e0f) one uniform 24 ps stood for every class. The
 margins now come from that release's view comparison: each class keeps 3 ps
-less pessimism than it showed there, at SS and at FF.
+less pessimism than it showed there, at SS and at FF. The classes that a unit
+port launches keep 24 ps at SS: their hold paths start at the port budget's
+reference register, which lies in the unit in the view session and in a
+partition in flat timing, and at SS the two moved 3 to 7 ps apart from one
+layout to the next (`hold margins by pin class <../runs/hold_by_class.rst>`_).
 
 .. list-table:: Hold margins of the partition's views, ps (TT takes the larger of SS and FF)
    :header-rows: 1
@@ -1170,7 +1174,7 @@ less pessimism than it showed there, at SS and at FF.
      - SS
      - FF
    * - ``link_*``
-     - 18
+     - 24
      - 8
    * - ``cfg_*``
      - 21
@@ -1182,7 +1186,7 @@ less pessimism than it showed there, at SS and at FF.
      - 23
      - 15
    * - ``scan_in*``
-     - 15
+     - 24
      - 6
    * - ``rst_n``
      - 22

@@ -235,6 +235,20 @@ pin alone. The port budget's reference register of the view session lies
 4.2 ps before flat timing's, which makes up for all but 1.15 ps of it. The
 row read 2.28 ps harsher than flat in release 1.3. Not fixed.
 
+The port-launched classes at SS
+-------------------------------
+
+After these runs, the margins of ``link`` and ``scan_in`` at SS and TT went
+back to the uniform 24 ps (commit after 4f0a558; FF stays at 8 and 6 ps,
+and FF sets the hold buffers). The view stage, run again at SS and TT on this
+build's routed partition with the new margins, wrote the same plain views as
+this build and the margined views with 24 ps on both classes. The view
+comparison at SS on the trial's layout with that SS view then read the
+``link`` hold rows 5.81 and 5.62 ps and the ``scan_in`` rows 11.88 ps harsher
+than flat timing (``result=PASS``, no row kinder). On this build's own layout
+the ``link`` rows would read about 2.0 ps harsher, from its 4.27 ps less the
+6 ps added; that was not run.
+
 What is open
 ------------
 
@@ -245,11 +259,11 @@ What is open
   1.15 ps (the trial) kinder than flat timing in setup, over its 1.0 ps
   tolerance, where a weak last stage in the partition drives a long unit
   wire. The own check fails on it.
-* The margins of the classes that a unit port launches (``link``,
-  ``scan_in``) keep 3 ps over one build's comparison, while the port budget's
-  reference register moves between the view and flat sessions by 3 to 7 ps
-  from one build to the next. The ``link`` rows at SS read 0.19 to 4.27 ps
-  kinder in the two layouts of this record.
+* The port budget's reference register moves between the view and flat
+  sessions by 3 to 7 ps from one layout to the next, which shifts every row
+  that a unit port launches. At SS the ``link`` and ``scan_in`` margins are
+  back at 24 ps for it; at FF these rows read 2.6 to 4.6 ps harsher in both
+  layouts of this record, with no more guard than that.
 * The partition's largest hold class, scan ``Q`` to ``SI`` (656 buffers), is
   not changed; its remaining ``cfg_*`` buffers (258) come from the 20 ps
   budget, which keeps 7 ps under the earliest arrival at FF while the same

@@ -29,6 +29,14 @@
 # Each class's margin at a corner is 24 ps less the smaller figure of its two rows, plus 3 ps,
 # rounded up to the ps, so that each class stays at least 3 ps more pessimistic than flat
 # timing on that build. TT has no comparison and takes the larger of the SS and FF margins.
+#
+# The classes that a unit port launches (link, scan_in) keep the uniform 24 ps at SS and TT.
+# Their hold paths start at the port budget's reference register, the register nearest the
+# mean clock arrival, which is a unit register in the view session and a partition register
+# in flat timing; at SS the two lay 7.0 ps apart on the build of commit ac6e991 and 3.1 ps
+# apart on a trial layout of the same inputs, and with 18 ps the link rows there read 0.19 to
+# 4.27 ps kinder than flat timing (scan_in, at 15 ps, up to 0.88 ps). At FF these rows read
+# 2.6 to 4.6 ps harsher in both layouts, and FF sets the hold buffers.
 # test_mode and scan_en are held by case analysis while the views are written and have no
 # checks in them.
 #
@@ -47,7 +55,7 @@ set view_hold_margin_classes {
 }
 
 set view_hold_margins_ps {
-    SS {link 18 cfg 21 weight 21 interval_start 23 scan_in 15 rst_n 22}
-    TT {link 18 cfg 21 weight 21 interval_start 23 scan_in 15 rst_n 22}
+    SS {link 24 cfg 21 weight 21 interval_start 23 scan_in 24 rst_n 22}
+    TT {link 24 cfg 21 weight 21 interval_start 23 scan_in 24 rst_n 22}
     FF {link  8 cfg 15 weight 14 interval_start 15 scan_in  6 rst_n 15}
 }
