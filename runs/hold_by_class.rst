@@ -239,7 +239,7 @@ The port-launched classes at SS
 -------------------------------
 
 After these runs, the margins of ``link`` and ``scan_in`` at SS and TT went
-back to the uniform 24 ps (commit after 4f0a558; FF stays at 8 and 6 ps,
+back to the uniform 24 ps (commit 4f1286a; FF stays at 8 and 6 ps,
 and FF sets the hold buffers). The view stage, run again at SS and TT on this
 build's routed partition with the new margins, wrote the same plain views as
 this build and the margined views with 24 ps on both classes. The view
