@@ -1104,7 +1104,11 @@ crosses up to 450 µm of the unit before it reaches its partition. The
 partition's chains are therefore folded: each walks down the west half of its
 group from the spine edge and back up the east half, so it starts and ends
 beside its pins, and the scan pins keep only 268.7 ps. A scan output keeps
-148.7 ps. Its path leaves the far partitions' spine edge through the clamp and
+148.7 ps. Each scan port's buffer is placed at its pin, and the output's
+buffer (BUFx4f) drives the unit's wire alone. With the buffer at the chain's
+last register, a resized BUFx3 drove 45 µm inside the partition and the
+unit's wire as one net, and the view timed that scan output at FF 1.15 ps
+faster than flat timing did. Its path leaves the far partitions' spine edge through the clamp and
 some 560 µm of repeaters to the west edge, which took 398 to 415 ps in the
 unit ahead of the ports' 600 ps output delay. With 268.7 ps here, the first
 build of release 1.3 ended partition 7's chain 2 on a register with 13 fF of

@@ -55,22 +55,30 @@ proc scan_flops {} {
 # SDFHx has only QN, so every link inverts, which the test patterns take into account.
 # With fold set, each group is walked down its west half from the north edge and back up its
 # east half, so that a chain starts and ends beside scan ports on the north edge.
-proc scan_stitch {chains scan_in scan_out band buffer_cell {fold 0}} {
+proc scan_stitch {chains scan_in scan_out band buffer_cell {fold 0} {out_buffer_cell {}}} {
     set numbers {}
     for {set chain 0} {$chain < $chains} {incr chain} {
         lappend numbers $chain
     }
-    return [scan_stitch_flops [scan_flops] $numbers $scan_in $scan_out $band $buffer_cell {} $fold]
+    return [scan_stitch_flops [scan_flops] $numbers $scan_in $scan_out $band $buffer_cell {} $fold $out_buffer_cell]
 }
 
 # The same for a given set of flops on the given chain numbers. No chain ends on a flop whose
 # name matches last_pattern (a synchronizer's first stage, which must not drive a port): such a
 # flop trades places with the nearest one before it.
-proc scan_stitch_flops {flops numbers scan_in scan_out band buffer_cell {last_pattern {}} {fold 0}} {
+proc scan_stitch_flops {flops numbers scan_in scan_out band buffer_cell {last_pattern {}} {fold 0} {out_buffer_cell {}}} {
     set block [ord::get_db_block]
     set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
     set band_dbu [expr {round($band * $dbu)}]
     set buffer_master [[ord::get_db] findMaster $buffer_cell]
+    if {$out_buffer_cell eq ""} {
+        set out_buffer_master {}
+    } else {
+        set out_buffer_master [[ord::get_db] findMaster $out_buffer_cell]
+        if {$out_buffer_master eq "NULL"} {
+            fail "no master $out_buffer_cell"
+        }
+    }
     set chains [llength $numbers]
     set located {}
     foreach inst $flops {
@@ -152,11 +160,24 @@ proc scan_stitch_flops {flops numbers scan_in scan_out band buffer_cell {last_pa
         set out_net [odb::dbNet_create $block "scan_out_chain_$chain"]
         $out_port disconnect
         $out_port connect $out_net
+        # With out_buffer_cell given, that buffer sits at the port and drives the outside wire
+        # alone, so that a timing view's output table describes the whole of the pin's drive.
+        # Left at the chain's last flop, a weak buffer drove 45 um of the partition's wire
+        # and the unit's as one net, which the view times 1.15 ps faster than flat timing.
         set last [lindex $group end 2]
-        set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
+        if {$out_buffer_master eq ""} {
+            set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
+            $buffer setLocation {*}[$last getLocation]
+        } else {
+            set buffer [odb::dbInst_create $block $out_buffer_master "scan_out_buffer_$chain"]
+            set pin_box [[lindex [$out_port getBPins] 0] getBBox]
+            set core [$block getCoreArea]
+            set x [expr {min(max([$pin_box xMin], [$core xMin]), [$core xMax] - [$out_buffer_master getWidth])}]
+            set y [expr {min(max([$pin_box yMin], [$core yMin]), [$core yMax] - [$out_buffer_master getHeight])}]
+            $buffer setLocation $x $y
+        }
         [$buffer findITerm A] connect $previous
         [$buffer findITerm Y] connect $out_net
-        $buffer setLocation {*}[$last getLocation]
         $buffer setPlacementStatus PLACED
         if {$old ne "NULL"} {
             scan_remove_unloaded $old

@@ -55,7 +55,9 @@ report_timing_summary $reports/5_global_place_timing.txt
 # scan chains by location
 # They are stitched last, because the timer does not follow these odb edits in the same
 # session (repair_design crashed on them); the next stage reads them afresh.
-set lengths [scan_stitch $scan_chains scan_in scan_out 5.0 BUFx2_ASAP7_75t_$vt_cell_tag([lindex $vts 0]) 1]
+set scan_buffer BUFx2_ASAP7_75t_$vt_cell_tag([lindex $vts 0])
+set scan_out_buffer BUFx4f_ASAP7_75t_$vt_cell_tag([lindex $vts 0])
+set lengths [scan_stitch $scan_chains scan_in scan_out 5.0 $scan_buffer 1 $scan_out_buffer]
 puts "scan chains stitched, lengths $lengths"
 scan_trace $scan_chains scan_in scan_out
 
