@@ -502,10 +502,12 @@ Both lengths cover the two-stage synchronizer of the reset's own domain and
 the synchronizer that carries it into the other domain. Because of the
 synchronizer, a reset acts from the third rising edge of its clock at which
 the pin is low (``cell_valid`` may stay high until then), and it ends two
-edges after the pin is sampled high; the ring discards frames that start
-during those two ring cycles. No port accepts a
-transfer while the logic behind it is in reset: descriptors are ignored, the
-ring answers busy or discards frames, and ``cell_valid`` is low.
+edges after the pin is sampled high. The ring discards a frame whose first
+byte is sampled at the edge that first samples the pin high or at the next
+edge, and accepts one whose first byte is sampled from the edge at which the
+reset ends. No port accepts a transfer while the logic behind it is in
+reset: descriptors are ignored, the ring answers busy or discards frames, and
+``cell_valid`` is low.
 
 Scan chains
 -----------

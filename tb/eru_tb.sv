@@ -1066,32 +1066,46 @@ module eru_tb;
                  steps, done, lost, made_lost);
         if (lost == 0) fail("the ring reset sweep never met a frame");
 
-        // an access in the first ring cycle after a minimum ring reset
-        frame[3] = 8'h55;
-        @(posedge ring_clk);
-        #1.0;
-        ring_rst_n = 1'b0;
-        repeat (4) @(posedge ring_clk);
-        ring_in_frame <= 1'b1;
-        ring_in_data <= frame[0];
-        #1.0;
-        ring_rst_n = 1'b1;
-        for (int i = 1; i < 5; i++) begin
+        // Writes whose first byte is sampled 0 to 3 ring edges after the first edge that samples
+        // ring_rst_n high. The reset ends two edges after that edge, so the first two frames are
+        // discarded with nothing written, and the later ones are made and answered.
+        for (int delay = 0; delay < 4; delay++) begin
+            ring_write(scratch, 8'h11);
+            frame[3] = 8'(8'h50 + delay);
             @(posedge ring_clk);
-            ring_in_data <= frame[i];
+            #1.0;
+            ring_rst_n = 1'b0;
+            repeat (4) @(posedge ring_clk);
+            #1.0;
+            ring_rst_n = 1'b1;
+            // each byte is driven 1 ns after a ring edge, so the next edge samples it
+            for (int i = 0; i < delay; i++) begin
+                @(posedge ring_clk);
+                #1.0;
+            end
+            ring_in_frame = 1'b1;
+            ring_in_data = frame[0];
+            for (int i = 1; i < 5; i++) begin
+                @(posedge ring_clk);
+                #1.0;
+                ring_in_data = frame[i];
+            end
+            @(posedge ring_clk);
+            #1.0;
+            ring_in_frame = 1'b0;
+            ring_in_data = 8'h00;
+            ring_receive(60, got, response);
+            drain_ring(20);
+            ring_read(scratch, value);
+            $display("ring reset release, delay %0d: %s, register %02h", delay, got ? "answered" : "discarded", value);
+            if (delay < 2 && (got || value != 8'h11))
+                fail($sformatf("write starting %0d ring edges after the release of ring_rst_n: %s, register %02h",
+                               delay, got ? "answered" : "discarded", value));
+            if (delay >= 2 && (!got || response[63:56] != 5 || frame_byte(response, 4) != ST_DONE
+                               || value != frame[3]))
+                fail($sformatf("write starting %0d ring edges after the release of ring_rst_n: answer %h, register %02h",
+                               delay, response, value));
         end
-        @(posedge ring_clk);
-        ring_in_frame <= 1'b0;
-        ring_in_data <= 8'h00;
-        ring_receive(60, got, response);
-        drain_ring(20);
-        ring_read(scratch, value);
-        if (got && (response[63:56] != 5 || frame_byte(response, 4) != ST_DONE || value != 8'h55))
-            fail($sformatf("write right after ring_rst_n: answer %h, register %02h", response, value));
-        if (!got && value != 8'h55 && value != previous)
-            fail($sformatf("write right after ring_rst_n: lost, register reads %02h", value));
-        $display("ring reset: write in the first ring cycle after the release %s",
-                 got ? "answered" : "discarded");
     endtask
 
     task automatic send_raw(input logic [7:0] b0, input logic [7:0] b1, input logic [7:0] b2,

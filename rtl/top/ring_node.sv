@@ -87,12 +87,21 @@ module ring_node (
     );
 
     // ring input registers
+    // The frame bit is held low while the ring side is in reset, so a frame whose first
+    // byte arrives before the reset ends is seen short and discarded.
     logic [7:0] in_data;
     logic       in_frame;
 
     always_ff @(posedge ring_clk) begin
-        in_data  <= ring_in_data;
-        in_frame <= ring_in_frame;
+        in_data <= ring_in_data;
+    end
+
+    always_ff @(posedge ring_clk) begin
+        if (!ring_side_rst_n) begin
+            in_frame <= 1'b0;
+        end else begin
+            in_frame <= ring_in_frame;
+        end
     end
 
     // frame store
