@@ -18,8 +18,10 @@ chip and their check in `hand-off views <handoff.rst>`_ and `hand-off hold
 <unit_repeatability.rst>`_ and `power recovery <power_recovery.rst>`_
 (the baseline of release 1.3), the first build of release 1.3 in
 `first build of release 1.3 <release_1_3_first_build.rst>`_, release 1.3
-in `release 1.3 <release_1_3.rst>`_, and the build of the views' hold margins
-by pin class in `hold margins by pin class <hold_by_class.rst>`_.
+in `release 1.3 <release_1_3.rst>`_, the build of the views' hold margins
+by pin class in `hold margins by pin class <hold_by_class.rst>`_, and the
+clean build of commit 50d2693 in `build of commit 50d2693
+<build_50d2693.rst>`_.
 
 .. list-table::
    :header-rows: 1
@@ -354,6 +356,24 @@ by pin class in `hold margins by pin class <hold_by_class.rst>`_.
      - +21.4 (sign-off)
      - 0
      - +1.2 (sign-off)
+     - 0
+     - 0 (router), 0 (sign-off's routing check), 1,432 (DRC deck, all on the macros' pins)
+     - 161,296 (die)
+   * - `build of commit 50d2693 <build_50d2693.rst>`_
+     - rate_partition
+     - ``make -j2 signoff`` from an empty folder, ``SIGNOFF PASS``, also with ``--release``
+     - +14.2 (sign-off)
+     - 0
+     - +7.9 (sign-off)
+     - 0
+     - 0 (router), 0 (sign-off's routing check and DRC)
+     - 16,016 (core)
+   * - `build of commit 50d2693 <build_50d2693.rst>`_
+     - eru
+     - ``make -j2 signoff`` from an empty folder, ``SIGNOFF OPEN`` on the DRC tool row; every own check passes; ``--release`` run stopped without a verdict
+     - +18.0 (sign-off)
+     - 0
+     - +8.0 (sign-off)
      - 0
      - 0 (router), 0 (sign-off's routing check), 1,432 (DRC deck, all on the macros' pins)
      - 161,296 (die)

@@ -249,25 +249,50 @@ than flat timing (``result=PASS``, no row kinder). On this build's own layout
 the ``link`` rows would read about 2.0 ps harsher, from its 4.27 ps less the
 6 ps added; that was not run.
 
+The scan outputs' last stage
+----------------------------
+
+Commit 50d2693 places each partition scan output's buffer at its pin, as a
+``BUFx4f``, where the chain's last register drives it. In this build the
+buffers of chains 0 and 3 stood at their chains' last registers, 41 and 47 um
+from the pins, and at SS the path to ``scan_out[0]`` spent 20.5 ps on that
+wire, with a 96 ps slew at the pin. In the partition of commit 50d2693's
+clean build (`build of commit 50d2693 <build_50d2693.rst>`_) the buffers lie within 1 um
+of their pins, and repair made chain 0's a ``BUFx6f`` behind a ``BUFx10``.
+
+The view comparison ran once more on the trial's unit layout above, with
+that partition's netlist, SPEF and margined views in place of this build's.
+The unit's wires were the trial's, and the partition pins lie where they
+did:
+
+.. code-block:: text
+
+   view_compare corner=FF result=PASS rows=44 kinder=0 problems=0
+   scan_out  south  FF  setup  220.08  234.87  -14.79
+   view_compare corner=SS result=PASS rows=44 kinder=0 problems=0
+   link      south  SS  hold   100.97  106.85   -5.88
+
+The ``scan_out`` south row at FF went from 1.15 ps kinder to 14.79 ps
+harsher than flat timing.
+
 What is open
 ------------
 
-* A release with these changes: ``make -j2 signoff`` from a clean clone of
-  a commit that holds commit 706321f, then the record and release runs of
-  both levels.
-* The view comparison reads ``scan_out`` at FF 1.13 ps (this build) and
-  1.15 ps (the trial) kinder than flat timing in setup, over its 1.0 ps
-  tolerance, where a weak last stage in the partition drives a long unit
-  wire. The own check fails on it.
+The clean build of commit 50d2693 (`build of commit 50d2693
+<build_50d2693.rst>`_) holds commits 706321f, 4f1286a and 50d2693. Its flat
+timing and view comparison pass at SS and FF, and its unit has 346 hold
+buffers. What stays open of this record:
+
 * The port budget's reference register moves between the view and flat
   sessions by 3 to 7 ps from one layout to the next, which shifts every row
   that a unit port launches. At SS the ``link`` and ``scan_in`` margins are
   back at 24 ps for it; at FF these rows read 2.6 to 4.6 ps harsher in both
-  layouts of this record, with no more guard than that.
-* The partition's largest hold class, scan ``Q`` to ``SI`` (656 buffers), is
-  not changed; its remaining ``cfg_*`` buffers (258) come from the 20 ps
-  budget, which keeps 7 ps under the earliest arrival at FF while the same
-  inputs arrive 67 ps after the mean clock at SS, where the partition also
-  repairs hold.
+  layouts of this record, and the closest row of the build of commit
+  50d2693 was ``link`` hold at FF, 2.32 ps harsher.
+* The partition's largest hold class, scan ``Q`` to ``SI`` (655 buffers in
+  the build of commit 50d2693), is not changed; its remaining ``cfg_*``
+  buffers (258) come from the 20 ps budget, which keeps 7 ps under the
+  earliest arrival at FF while the same inputs arrive 67 ps after the mean
+  clock at SS, where the partition also repairs hold.
 * The view comparison holds each class by its worst path alone (see the View
   comparison README, section Limits).
