@@ -134,7 +134,9 @@ same accepted one. A length of 0 is counted as 0 bytes.
 Descriptors are counted only while the link's partition is running, which
 starts at the first interval start after its memory clear and ends at the
 next power-down or reset. Outside that time they are ignored and no drop is
-counted.
+counted. At a power-down, descriptors sampled up to the cycle in which
+``power_down_req`` is sampled high are counted, those sampled four or more
+cycles later are not, and those in between may be.
 
 Intervals
 ~~~~~~~~~
@@ -408,8 +410,9 @@ Counters saturate at 255.
 
 Unused bits read 0 and ignore writes. Every other address answers status 0x04.
 Shadow registers and banks are 0 after the core reset. The banks keep their
-contents through a power cycle, except the enables, which are cleared when the
-partitions are put in reset for power-down, because the weights are lost.
+contents through a power cycle, except the enables, which are cleared when a
+power-down puts the partitions back in reset from clearing or running; a
+power-down from reset or settle keeps them.
 
 Weight writes
 ~~~~~~~~~~~~~
@@ -444,7 +447,7 @@ Collisions
    * - a weight write with no credit
      - refused with status 0x03, counted in ``WEIGHT_ERRORS``
    * - a ring access during a core reset
-     - answered busy (0x02) with no access; no access is made or repeated after the reset
+     - answered busy (0x02) with no access made. An access that the core had already made when the reset acted may be answered done (0x01) instead, and the reset then clears what it did. Nothing is made or repeated after the reset
    * - a configuration commit at an interval start
      - the interval uses the set in the bank in its first cycle, so it sees either the whole old set or the whole new set; a commit whose bank update lands in the first cycle of the interval or later takes effect in the next interval
    * - a full output FIFO
@@ -492,7 +495,7 @@ Resets
      - effect alone
      - minimum length
    * - ``rst_n``
-     - clears the whole core domain and the core side of the ring handshake; the partitions are held in reset until the power sequence releases them; an access in flight on the ring is answered busy, and none is repeated afterwards
+     - clears the whole core domain and the core side of the ring handshake; the partitions are held in reset until the power sequence releases them; an access in flight on the ring is answered busy; one that the core made before the reset acted may be answered done instead, and the reset clears its effect either way; none is repeated afterwards
      - 4 ``ring_clk`` cycles (40 ns)
    * - ``ring_rst_n``
      - clears the ring node's ring side; the core side drops any access that has not started and takes the request line as already seen, so no access is made from cleared data
@@ -678,14 +681,19 @@ interval, and the queue depth and configuration sampled in that cycle are used.
 After ``rst_n`` is released the partition writes zero to all 128 words of its
 12 macros in 128 cycles and then raises ``part_ready`` (at the 128th edge after
 the first edge that samples ``rst_n`` high). Its first interval is the first
-``interval_start`` sampled while ``part_ready`` is high. A weight write that
-finds the queue full is discarded; the unit's credits keep that from happening. That interval already streams rates,
-computed from the cleared counts (so every rate equals the rate floor).
+``interval_start`` sampled while ``part_ready`` is high. That interval already
+streams rates, computed from the cleared counts (so every rate equals the rate
+floor).
 
-A weight write that reaches the partition during an idle window is applied in
-that window when a cycle of the window is left after it is queued. A disabled
-link is counted and allocated like any other; only the valid bits of its cells
-tell it apart.
+A weight write is queued in the cycle after it is sampled at the pin and is
+applied in an idle window when a cycle of the window is left after that. With
+the queue otherwise empty, a write sampled in partition cycle 5 is written in
+cycle 7, and one sampled in cycle 6 or 7 waits for the next window. A weight
+write that finds eight writes queued is discarded. An entry leaves in the
+cycle of its memory write, so a write sampled in that cycle finds room and one
+sampled in the cycle before does not. The unit's credits keep a full queue
+from being met. A disabled link is counted and allocated like any other; only
+the valid bits of its cells tell it apart.
 
 Memory words
 ~~~~~~~~~~~~

@@ -118,7 +118,7 @@ Each flow enters the search in one of two ways:
 We compare with the smaller of the last two rates because a count collects
 over an interval in which the older rate was still in force for part of the
 time. Every term of the sum is clipped at 65,536 units. With 128 flows the
-24-bit running total then stays below 2^23 and cannot wrap, whatever the
+24-bit running total then stays at or below 2^23 and cannot wrap, whatever the
 weights.
 
 The search is K-ary. A pass streams the 128 flows of every slice, one per
