@@ -117,6 +117,10 @@ it. At commit ac6e991 (the views' hold margins by pin class and the partition's
 hold budgets, built as a release candidate) it passed in 494.3 s, with that release's ``make -j2
 signoff`` beside it in the unit's detailed route, and at commit a3204d2
 (the tap stage change and the records) in 463.7 s with nothing beside it, and at commit fb98e32 (the SS margins of the port-launched classes) in 458.8 s.
+At commit f1a68b9 (the ring node's frame bit held in reset, with the locked
+testbench) it passed in 893.7 s, beside a ``make -j2 signoff`` in the
+partition's placement and routing; the partition's flow to placement took
+686.6 s and the unit's function run 688.8 s of it.
 The unit's function run stayed the longest part. A run at commit 9fdbec5 failed in the partition's
 early sign-off: its sdc item held the new 20 ps hold budget of the
 register-launched inputs to the catch-all port entry's minimum of 0, which

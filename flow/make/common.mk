@@ -11,8 +11,9 @@ export TMPDIR := /tmp
 THREADS := 8
 export FLOW_THREADS := $(THREADS)
 
-# a stage that hangs fails instead of holding CI
-STAGE_TIMEOUT ?= 3600
+# A stage that hangs fails instead of holding CI. On a 2.0 GHz host the partition's detailed
+# route took 48 min and the unit's global route 42 min (commit 4f42dbb), so a stage gets two hours.
+STAGE_TIMEOUT ?= 7200
 
 YOSYS ?= yosys
 OPENROAD ?= openroad

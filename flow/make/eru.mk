@@ -92,8 +92,9 @@ $(ERU_BUILD)/8_global_route.odb: $(ERU_BUILD)/7_cts.odb $(ERU_BUILD)/stamps/glob
 		$(call log,$(ERU_LOGS)/8_global_route.log)
 
 # The detailed route took 53 of the 60 stage minutes in each of two clean builds that ran side
-# by side (commit b8377b8), so this stage alone gets two hours.
-ERU_DETAIL_ROUTE_TIMEOUT ?= 7200
+# by side (commit b8377b8), and the slower host of commit 4f42dbb's build ran every stage about
+# 2.6 times as long, so this stage alone gets four hours.
+ERU_DETAIL_ROUTE_TIMEOUT ?= 14400
 $(ERU_BUILD)/9_route.odb: $(ERU_BUILD)/8_global_route.odb $(ERU_BUILD)/stamps/detail_route.hash
 	$(ERU_ENV) $(call eru_timed,detail_route) timeout $(ERU_DETAIL_ROUTE_TIMEOUT) $(OPENROAD) -no_init -no_splash \
 		-threads $(ERU_THREADS) -exit $(ERU_FLOW)/detail_route.tcl \
