@@ -20,8 +20,8 @@ chip and their check in `hand-off views <handoff.rst>`_ and `hand-off hold
 `first build of release 1.3 <release_1_3_first_build.rst>`_, release 1.3
 in `release 1.3 <release_1_3.rst>`_, the build of the views' hold margins
 by pin class in `hold margins by pin class <hold_by_class.rst>`_, and the
-clean build of commit 50d2693 in `build of commit 50d2693
-<build_50d2693.rst>`_.
+clean builds of commits 50d2693 and 4f42dbb in `build of commit 50d2693
+<build_50d2693.rst>`_ and `build of commit 4f42dbb <build_4f42dbb.rst>`_.
 
 .. list-table::
    :header-rows: 1
@@ -376,4 +376,22 @@ clean build of commit 50d2693 in `build of commit 50d2693
      - +8.0 (sign-off)
      - 0
      - 0 (router), 0 (sign-off's routing check), 1,432 (DRC deck, all on the macros' pins)
+     - 161,296 (die)
+   * - `build of commit 4f42dbb <build_4f42dbb.rst>`_
+     - rate_partition
+     - ``make -j2 signoff`` from an empty folder, ``SIGNOFF PASS``, also with ``--record`` and ``--release``; figures equal to the build of 50d2693
+     - +14.2 (sign-off)
+     - 0
+     - +7.9 (sign-off)
+     - 0
+     - 0 (router), 0 (sign-off's routing check and DRC)
+     - 16,016 (core)
+   * - `build of commit 4f42dbb <build_4f42dbb.rst>`_
+     - eru
+     - ``make -j2 signoff`` from an empty folder, stopped in the ECO stage's route; no sign-off run
+     - +9.8 (detailed route, before the ECO stage)
+     - not read
+     - +5.4 (detailed route, FF, before the ECO stage)
+     - 0
+     - 0 (router)
      - 161,296 (die)

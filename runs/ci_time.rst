@@ -120,7 +120,9 @@ signoff`` beside it in the unit's detailed route, and at commit a3204d2
 At commit f1a68b9 (the ring node's frame bit held in reset, with the locked
 testbench) it passed in 893.7 s, beside a ``make -j2 signoff`` in the
 partition's placement and routing; the partition's flow to placement took
-686.6 s and the unit's function run 688.8 s of it.
+686.6 s and the unit's function run 688.8 s of it. At commit 3eddd76 (the
+stage limits) it passed in 897.2 s, beside the same build in the unit's ECO
+stage.
 The unit's function run stayed the longest part. A run at commit 9fdbec5 failed in the partition's
 early sign-off: its sdc item held the new 20 ps hold budget of the
 register-launched inputs to the catch-all port entry's minimum of 0, which
