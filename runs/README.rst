@@ -388,10 +388,10 @@ clean builds of commits 50d2693 and 4f42dbb in `build of commit 50d2693
      - 16,016 (core)
    * - `build of commit 4f42dbb <build_4f42dbb.rst>`_
      - eru
-     - ``make -j2 signoff`` from an empty folder, stopped in the ECO stage's route; no sign-off run
-     - +9.8 (detailed route, before the ECO stage)
+     - ``make -j2 signoff`` from an empty folder, through the views; stopped in its sign-off run
+     - +13.1 (ECO report)
      - not read
-     - +5.4 (detailed route, FF, before the ECO stage)
+     - +8.1 (ECO report)
      - 0
      - 0 (router)
      - 161,296 (die)

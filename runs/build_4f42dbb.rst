@@ -96,9 +96,22 @@ database at SS and FF:
      HB4xp67_ASAP7_75t_R              32
 
 The build of commit 50d2693 had read +5.4 ps at SS and +4.3 ps of hold at
-FF with 38 misses at the same point. The build was stopped in the first
-iteration of the ECO stage's route, before the unit's final stage, views,
-sign-off run and own checks.
+FF with 38 misses at the same point. The ECO route took 53.6 min (3,216.7 s)
+of its one-hour limit and ended with no router violations (53, 3, 3, 0),
+and the ECO report then read:
+
+.. code-block:: text
+
+   after, on the extraction of 9_eco.odb
+     corner   setup WNS (ps)   setup misses  hold WNS (ps)    hold misses
+     SS                 13.1              0           28.9              0
+     FF                220.9              0            8.1              0
+     slew and capacitance violators: 0
+
+The final stage, the GDS and the views at SS, TT and FF followed (1.7, 0.3
+and 12.4 min). These are the flow's own figures. The build was stopped
+early in the unit's sign-off run, so it has no sign-off verdict and no own
+checks.
 
 This build ran with the limits of commit 4f42dbb (one hour a stage, two
 hours for the unit's detailed route). Commit 3eddd76 raises them to two and
@@ -108,12 +121,14 @@ set on a faster one.
 What is open
 ------------
 
-* The unit of commit 4f42dbb has no final layout: its ECO route, final
-  stage, GDS and views, its sign-off run, its own checks, the record and
-  release runs, the hand-off, the maps and the power baseline did not run.
-  Its flat timing, IR, power and hold buffer figures are therefore unknown,
-  and the README keeps release 1.3 (commit 6b42e0f) with its figures.
+* The unit of commit 4f42dbb reached its final layout, GDS and views, but
+  its sign-off run, its own checks, the record and release runs, the
+  hand-off, the maps and the power baseline did not finish or did not run.
+  Its sign-off timing, flat timing, IR, power and hold buffer figures are
+  therefore unknown, and the README keeps release 1.3 (commit 6b42e0f) with
+  its figures.
+* The ECO route took 53.6 of its 60 minutes under this build's limits.
 * At this build's stage times, a clean ``make -j2 signoff`` takes about
-  seven hours on this host: 4.2 hours to the unit's routed database, and
-  the unit's later stages (about 30 min) and sign-off run (about 37 min) of
-  earlier builds, 2.6 times as long. The record and release runs add more.
+  seven hours on this host: 5.5 hours to the unit's views, and the unit's
+  sign-off run (about 37 min in earlier builds), 2.6 times as long. The
+  record and release runs add more.
