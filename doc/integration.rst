@@ -12,7 +12,9 @@ power, clock, reset, test and time the two units.
 
 Figures from runs name their run. Unless noted, they come from the layouts of
 release 1.0 (see the run records) and from the hand-off views built on those
-layouts; the clock, IR and power figures come from release 1.3. The outline and every pin position are read from the abstract,
+layouts; the clock figures come from release 1.4 and the IR and power
+figures from release 1.3, since the unit of release 1.4 has none. The outline
+and every pin position are read from the abstract,
 so they follow the next floorplan without a change to this text.
 
 Views
@@ -122,23 +124,24 @@ skew that the port budgets allow.
      - unit timing model, no derate, rising edge (estimate)
      - runs
    * - SS
-     - 457.0 to 521.4 ps (limit 595 ps)
+     - 462.8 to 530.4 ps (limit 595 ps)
      - 416.1 to 510.4 ps
-     - own check ``flat-timing`` of release 1.3, and ``eru_SS.lib`` of release 1.0
+     - own check ``flat-timing`` of release 1.4, and ``eru_SS.lib`` of release 1.0
    * - TT
      - not run
      - 338.0 to 416.3 ps
      - ``eru_TT.lib``
    * - FF
-     - 314.0 to 369.4 ps
+     - 319.3 to 373.8 ps
      - 293.2 to 367.1 ps
-     - own check ``flat-timing`` of release 1.3, and ``eru_FF.lib`` of release 1.0
+     - own check ``flat-timing`` of release 1.4, and ``eru_FF.lib`` of release 1.0
 
-The skew over all registers of a unit, measured flat, is 64.4 ps at SS and
-55.4 ps at FF against a limit of 100 ps (release 1.3). The trunk and H-tree
-bring the partition clock pins to 292.9 to 299.0 ps at SS, and the
-partitions' own trees reach their sinks 158.8 to 201.6 ps after the pin, the
-register files' clock pins behind their gates 161.9 to 177.5 ps.
+The skew over all registers of a unit, measured flat, is 67.6 ps at SS and
+54.5 ps at FF against a limit of 100 ps (release 1.4). The partitions' own
+trees reach their sinks 158.8 to 201.6 ps after the pin at SS (release 1.4),
+and in release 1.3 the trunk and H-tree brought the partition clock pins to
+292.9 to 299.0 ps at SS and the register files' clock pins lay 161.9 to
+177.5 ps behind the pin.
 
 The model's figures have no derate and rest on the partition's timing view.
 The hand-off check compares them with flat timing under the same conditions
@@ -483,11 +486,18 @@ What was not checked
   is an estimate, and so is every figure of the partition's and the unit's
   timing models and of the unit run that takes the partitions by their
   models, insertion delay included.
-* The unit is not signed off: its sign-off run reads every check passed
-  but DRC, whose markers lie on the register files' LEF pins (846 M4.S.2 and 570 M4.W.5 in the sampled windows of releases 1.0 to 1.2, and 834 and 598 in release 1.3), because
-  the kit has no layout for that macro and sign-off judges its drawn pins
-  inside the hardened partitions. That row is a fault of the tool, and the
-  own check ``macro-pin-drc-unit`` holds every marker to those pins.
+* The unit is not signed off. Its DRC markers lie on the register files'
+  LEF pins (846 M4.S.2 and 570 M4.W.5 in the sampled windows of releases 1.0
+  to 1.2, and 834 and 598 in releases 1.3 and 1.4), because the kit has no
+  layout for that macro and sign-off judges its drawn pins inside the
+  hardened partitions. That row is a fault of the tool, and the own check
+  ``macro-pin-drc-unit`` holds every marker to those pins.
+* In release 1.4 sign-off's gate-level runs of the unit's final netlist also
+  fail, on the testbench's ring master, which changes the ring inputs at the
+  edge that samples them, in Verilator's order of evaluation. The runs pass
+  on the synthesized netlist and the RTL, and sign-off proves the final
+  netlist equal to both, but the power and IR runs take their activity from
+  the failing workload, so release 1.4 has no unit power or IR figure.
 * Flat timing at TT was not run, and the hand-off check compares models with
   flat timing at SS and FF only, in the functional mode.
 * The three SPEF files of a level come from one extraction, so the corners

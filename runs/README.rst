@@ -21,7 +21,8 @@ chip and their check in `hand-off views <handoff.rst>`_ and `hand-off hold
 in `release 1.3 <release_1_3.rst>`_, the build of the views' hold margins
 by pin class in `hold margins by pin class <hold_by_class.rst>`_, and the
 clean builds of commits 50d2693 and 4f42dbb in `build of commit 50d2693
-<build_50d2693.rst>`_ and `build of commit 4f42dbb <build_4f42dbb.rst>`_.
+<build_50d2693.rst>`_ and `build of commit 4f42dbb <build_4f42dbb.rst>`_
+(release 1.4).
 
 .. list-table::
    :header-rows: 1
@@ -386,12 +387,12 @@ clean builds of commits 50d2693 and 4f42dbb in `build of commit 50d2693
      - 0
      - 0 (router), 0 (sign-off's routing check and DRC)
      - 16,016 (core)
-   * - `build of commit 4f42dbb <build_4f42dbb.rst>`_
+   * - `build of commit 4f42dbb <build_4f42dbb.rst>`_ (release 1.4)
      - eru
-     - ``make -j2 signoff`` from an empty folder, through the views; stopped in its sign-off run
-     - +13.1 (ECO report)
-     - not read
-     - +8.1 (ECO report)
+     - ``make -j2 signoff`` from an empty folder, resumed at commit 28f66bf for its sign-off run: ``SIGNOFF FAIL`` on the gate-level runs of the final netlist and on power, IR, goals and record behind them (tool rows), DRC open on its tool row; every own check passes; ``--release`` FAIL on those rows alone
+     - +12.5 (sign-off)
      - 0
-     - 0 (router)
+     - +8.1 (sign-off)
+     - 0
+     - 0 (router), 0 (sign-off's routing check), 1,432 (DRC deck, all on the macros' pins)
      - 161,296 (die)

@@ -122,7 +122,10 @@ testbench) it passed in 893.7 s, beside a ``make -j2 signoff`` in the
 partition's placement and routing; the partition's flow to placement took
 686.6 s and the unit's function run 688.8 s of it. At commit 3eddd76 (the
 stage limits) it passed in 897.2 s, beside the same build in the unit's ECO
-stage.
+stage. At commit 0ca48c3 (the tool rows of the unit's gate-level runs) it
+passed in 999.5 s, beside the unit's ``--release`` run on 8 threads; the
+partition's flow to placement took 744.7 s and the unit's function run
+700.3 s of it.
 The unit's function run stayed the longest part. A run at commit 9fdbec5 failed in the partition's
 early sign-off: its sdc item held the new 20 ps hold budget of the
 register-launched inputs to the catch-all port entry's minimum of 0, which
