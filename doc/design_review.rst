@@ -93,7 +93,7 @@ results stand in the run records (runs/).
    * - S1
      - The 24-bit running total wraps when the active weights add up to more than 256. With 18 flows of weight 16 and one of weight 1 on a capacity of 130,000 bytes, the wrapped total accepts a share of 58,254 where the correct share is 224.
      - high
-     - Every term of the sum is clipped at 65,536 units, so 128 terms stay below 2^23.
+     - Every term of the sum is clipped at 65,536 units, so 128 terms stay at or below 2^23.
      - ``rate_partition_tb`` ``overflow_clip``, the model unit tests
    * - S2
      - A steady flow below its share switches between limited and not limited every other interval (flow A at 10,000 bytes per interval, flow B backlogged, capacity 100,000 bytes).
