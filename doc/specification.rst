@@ -1258,7 +1258,7 @@ model.
    * - ``reset_core``
      - ``rst_n`` alone at its minimum length, in mid-traffic and in every cycle of a ring access, then an access in the first cycle after release. One reset falls while the partitions are off, and power-up must then follow from the levels of ``power_down_req`` and ``power_good``
    * - ``reset_ring``
-     - ``ring_rst_n`` alone in the same way, then writes whose first byte is sampled zero to three ring edges after the first edge that samples the pin high. The first two must be discarded with nothing written, and the other two answered done with the write made
+     - ``ring_rst_n`` alone in the same way, then writes whose first byte is sampled zero to three ring edges after the first edge that samples the pin high. The first two must be discarded with nothing written, and the other two answered done with the write made. Runs of six to nine bytes that start before the reset ends, with their last five bytes a whole write sampled from the edge at which it ends, must also be discarded with nothing written
    * - ``reset_both``
      - both resets together at their minimum length from a random start state
    * - ``power_cycle``

@@ -565,15 +565,20 @@ module eru_tb;
 
     // ring master
 
+    // Each byte is driven 1 ns after a ring edge and sampled at the next one. Verilator runs a
+    // nonblocking assignment in a task as a blocking one, so a change at the sampling edge would
+    // race the node's input registers in netlists.
     task automatic ring_send(input logic [7:0] frame [0:7], input int count);
         for (int i = 0; i < count; i++) begin
             @(posedge ring_clk);
-            ring_in_frame <= 1'b1;
-            ring_in_data <= frame[i];
+            #1.0;
+            ring_in_frame = 1'b1;
+            ring_in_data = frame[i];
         end
         @(posedge ring_clk);
-        ring_in_frame <= 1'b0;
-        ring_in_data <= 8'h00;
+        #1.0;
+        ring_in_frame = 1'b0;
+        ring_in_data = 8'h00;
     endtask
 
     task automatic ring_receive(input int timeout, output bit got, output logic [63:0] frame);
@@ -919,19 +924,21 @@ module eru_tb;
         #1.0;
         rst_n = 1'b0;
         repeat (4) @(posedge ring_clk);
-        ring_in_frame <= 1'b1;
-        ring_in_data <= frame[0];
         #1.0;
+        ring_in_frame = 1'b1;
+        ring_in_data = frame[0];
         rst_n = 1'b1;
         fork
             begin
                 for (int i = 1; i < 5; i++) begin
                     @(posedge ring_clk);
-                    ring_in_data <= frame[i];
+                    #1.0;
+                    ring_in_data = frame[i];
                 end
                 @(posedge ring_clk);
-                ring_in_frame <= 1'b0;
-                ring_in_data <= 8'h00;
+                #1.0;
+                ring_in_frame = 1'b0;
+                ring_in_data = 8'h00;
             end
             begin
                 @(tick);
@@ -1066,45 +1073,62 @@ module eru_tb;
                  steps, done, lost, made_lost);
         if (lost == 0) fail("the ring reset sweep never met a frame");
 
-        // Writes whose first byte is sampled 0 to 3 ring edges after the first edge that samples
-        // ring_rst_n high. The reset ends two edges after that edge, so the first two frames are
-        // discarded with nothing written, and the later ones are made and answered.
-        for (int delay = 0; delay < 4; delay++) begin
-            ring_write(scratch, 8'h11);
-            frame[3] = 8'(8'h50 + delay);
+        // Writes around the release of a minimum ring reset. The reset ends two edges after the
+        // first edge that samples ring_rst_n high, so a run whose first byte is sampled before
+        // that is discarded with nothing written: five-byte writes starting 0 or 1 edges after
+        // that first edge, and runs of six to nine bytes that started earlier and whose last
+        // five bytes, a whole write, are sampled from the edge at which the reset ends. Writes
+        // starting 2 or 3 edges after it are made and answered.
+        ring_write(scratch, 8'h11);
+        for (int index = 0; index < 8; index++) begin
+            // the run's length, and the edge that samples its first byte, counted from the first
+            // edge that samples ring_rst_n high
+            int length = index < 2 ? 5 : index < 6 ? index + 4 : 5;
+            int first = index < 2 ? index : index < 6 ? 3 - index : index - 4;
+            logic [7:0] run [0:8];
+            logic [7:0] data = 8'(8'h50 + 8'h10 * (length - 5) + (first + 2));
+            for (int i = 0; i < length - 5; i++) run[i] = 8'(random_next());
+            run[length - 5] = 8'h00;
+            run[length - 4] = 8'h80;
+            run[length - 3] = scratch[7:0];
+            run[length - 2] = data;
+            run[length - 1] = 8'h00;
             @(posedge ring_clk);
             #1.0;
             ring_rst_n = 1'b0;
-            repeat (4) @(posedge ring_clk);
-            #1.0;
-            ring_rst_n = 1'b1;
-            // each byte is driven 1 ns after a ring edge, so the next edge samples it
-            for (int i = 0; i < delay; i++) begin
+            // the pin is sampled low at ring edges 1 to 4 from here and high from edge 5, and a
+            // byte driven 1 ns after edge k is sampled at edge k + 1
+            for (int k = 1; k <= 4 + first + length; k++) begin
                 @(posedge ring_clk);
                 #1.0;
+                if (k == 4) ring_rst_n = 1'b1;
+                if (k >= 4 + first && k < 4 + first + length) begin
+                    ring_in_frame = 1'b1;
+                    ring_in_data = run[k - 4 - first];
+                end else begin
+                    ring_in_frame = 1'b0;
+                    ring_in_data = 8'h00;
+                end
             end
-            ring_in_frame = 1'b1;
-            ring_in_data = frame[0];
-            for (int i = 1; i < 5; i++) begin
-                @(posedge ring_clk);
-                #1.0;
-                ring_in_data = frame[i];
+            ring_receive(25, got, response);
+            $display("ring reset release: run of %0d bytes from edge %0d %s", length, first,
+                     got ? "answered" : "discarded");
+            if (first < 2 || length != 5) begin
+                if (got)
+                    fail($sformatf("run of %0d bytes starting %0d ring edges after the release of ring_rst_n: answered %h",
+                                   length, first, response));
+                // the discarded runs come first and none may have written the register
+                if (index == 5) begin
+                    ring_read(scratch, value);
+                    if (value != 8'h11)
+                        fail($sformatf("runs that started before the ring reset ended left the register at %02h", value));
+                end
+            end else begin
+                ring_read(scratch, value);
+                if (!got || response[63:56] != 5 || frame_byte(response, 4) != ST_DONE || value != data)
+                    fail($sformatf("write starting %0d ring edges after the release of ring_rst_n: answer %h, register %02h",
+                                   first, response, value));
             end
-            @(posedge ring_clk);
-            #1.0;
-            ring_in_frame = 1'b0;
-            ring_in_data = 8'h00;
-            ring_receive(60, got, response);
-            drain_ring(20);
-            ring_read(scratch, value);
-            $display("ring reset release, delay %0d: %s, register %02h", delay, got ? "answered" : "discarded", value);
-            if (delay < 2 && (got || value != 8'h11))
-                fail($sformatf("write starting %0d ring edges after the release of ring_rst_n: %s, register %02h",
-                               delay, got ? "answered" : "discarded", value));
-            if (delay >= 2 && (!got || response[63:56] != 5 || frame_byte(response, 4) != ST_DONE
-                               || value != frame[3]))
-                fail($sformatf("write starting %0d ring edges after the release of ring_rst_n: answer %h, register %02h",
-                               delay, response, value));
         end
     endtask
 

@@ -87,21 +87,12 @@ module ring_node (
     );
 
     // ring input registers
-    // The frame bit is held low while the ring side is in reset, so a frame whose first
-    // byte arrives before the reset ends is seen short and discarded.
     logic [7:0] in_data;
     logic       in_frame;
 
     always_ff @(posedge ring_clk) begin
-        in_data <= ring_in_data;
-    end
-
-    always_ff @(posedge ring_clk) begin
-        if (!ring_side_rst_n) begin
-            in_frame <= 1'b0;
-        end else begin
-            in_frame <= ring_in_frame;
-        end
+        in_data  <= ring_in_data;
+        in_frame <= ring_in_frame;
     end
 
     // frame store
@@ -125,10 +116,11 @@ module ring_node (
     assign core_in_reset = !core_seen_on_ring_n;
 
     // A run that starts while a frame is held is discarded whole, so the store is
-    // never written while it is being executed or sent.
+    // never written while it is being executed or sent. The reset leaves run_length at
+    // its overlong value, so a run still under way when the reset ends is discarded too.
     always_ff @(posedge ring_clk) begin
         if (!ring_side_rst_n) begin
-            run_length  <= 3'd0;
+            run_length  <= 3'd6;
             run_discard <= 1'b0;
         end else if (in_frame) begin
             if (run_length == 3'd0) begin
