@@ -19,8 +19,9 @@ ERU_PARTITION_LIBS := $(foreach corner,SS TT FF,$(ERU_PARTITION_VIEWS)/rate_part
 ERU_PARTITION_BARE_LIBS := $(foreach corner,SS TT FF,$(ERU_PARTITION_VIEWS)/rate_partition_$(corner).lib)
 ERU_PARTITION_CLOCK := $(ERU_PARTITION_VIEWS)/rate_partition_clock.txt
 
-# this level runs on 6 threads, whatever the others take
-ERU_THREADS := 6
+# This level's flow runs on 12 threads, whatever the others take. On a 2.0 GHz host its detailed
+# route took 99 min on 6 threads (commit 4f42dbb).
+ERU_THREADS := 12
 ERU_OPENROAD = timeout $(STAGE_TIMEOUT) $(OPENROAD) -no_init -no_splash -threads $(ERU_THREADS) -exit
 ERU_ENV = BUILD_DIR=$(ERU_BUILD) RTL_FILES="$(ERU_RTL)" FLOW_THREADS=$(ERU_THREADS) \
 	PARTITION_LEF=$(ERU_PARTITION_LEF) PARTITION_LIB=$(ERU_PARTITION_VIEWS)/rate_partition_margined_SS.lib \

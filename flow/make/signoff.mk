@@ -18,8 +18,11 @@ signoff-rate_partition: rate_partition
 	status=0; $(SIGNOFF) run signoff/rate_partition.toml --out $(SIGNOFF_OUT)/rate_partition -j $(THREADS) || status=$$?; \
 		echo "$$status rate_partition" > $(SIGNOFF_OUT)/rate_partition.status
 
+# The unit's sign-off runs beside the own checks, whose simulations need memory as well.
+ERU_SIGNOFF_THREADS := 6
+
 signoff-eru: signoff-rate_partition eru check-power-sources
-	status=0; $(SIGNOFF) run signoff/eru.toml --out $(SIGNOFF_OUT)/eru -j $(ERU_THREADS) || status=$$?; \
+	status=0; $(SIGNOFF) run signoff/eru.toml --out $(SIGNOFF_OUT)/eru -j $(ERU_SIGNOFF_THREADS) || status=$$?; \
 		echo "$$status eru" > $(SIGNOFF_OUT)/eru.status
 
 # The committed feed points are the ones that the bump stage wrote for this floorplan.
