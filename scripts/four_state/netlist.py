@@ -281,7 +281,7 @@ def command_probes(arguments):
 # gate's ENA), evaluated over every assignment of their unknown leaves.
 STATE_PINS = (("SDFH", "D"), ("DFFH", "D"), ("DFFL", "D"), ("ICG", "ENA"))
 FREE_CELLS = ("BUF", "HB", "INV", "CKINV")
-LEAF_LIMIT = 12
+LEAF_LIMIT = 16
 DEPTH_LIMIT = 4
 UNKNOWN_LIMIT = 8
 LIBERTY = re.compile(r"[A-Za-z_][A-Za-z0-9_]*|[!*+^()01]|\s+|.")

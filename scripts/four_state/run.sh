@@ -6,7 +6,7 @@ here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../.." && pwd)
 export TMPDIR=/tmp
 FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
-TIME_LIMIT=${FOUR_STATE_TIME_LIMIT:-2400}
+TIME_LIMIT=${FOUR_STATE_TIME_LIMIT:-3600}
 MACRO_MODEL=$root/rtl/macro/fakeregfile_128x64.v
 
 default_netlist() {
