@@ -78,9 +78,11 @@ run_level() {
                            -Wno-fatal -Wno-lint -Wno-style --top-module scan_shift_bench
                            --Mdir "$work/obj" -MAKEFLAGS "OPT_FAST=-O0")
             if [ "$level" = unit ]; then
-                # One model of rate_partition serves all eight instances.
+                # One model of rate_partition serves all eight instances. The build runs one
+                # job, since with two the block's library can be made twice at once and the
+                # link then fails.
                 printf '`verilator_config\nhier_block -module "rate_partition"\n' >"$work/hier.vlt"
-                options+=(--hierarchical "$work/hier.vlt")
+                options+=(--hierarchical "$work/hier.vlt" --build-jobs 1)
             fi
             timeout "$build_seconds" taskset -c "$cpus" verilator "${options[@]}" "${sources[@]}" \
                 >"$work/build.log" 2>&1 \
