@@ -12,8 +12,7 @@ power, clock, reset, test and time the two units.
 
 Figures from runs name their run. Unless noted, they come from the layouts of
 release 1.0 (see the run records) and from the hand-off views built on those
-layouts; the clock figures come from release 1.4 and the IR and power
-figures from release 1.3, since the unit of release 1.4 has none. The outline
+layouts; the clock, IR and power figures come from release 1.5. The outline
 and every pin position are read from the abstract,
 so they follow the next floorplan without a change to this text.
 
@@ -124,21 +123,21 @@ skew that the port budgets allow.
      - unit timing model, no derate, rising edge (estimate)
      - runs
    * - SS
-     - 462.8 to 530.4 ps (limit 595 ps)
+     - 457.3 to 537.8 ps (limit 595 ps)
      - 416.1 to 510.4 ps
-     - own check ``flat-timing`` of release 1.4, and ``eru_SS.lib`` of release 1.0
+     - own check ``flat-timing`` of release 1.5, and ``eru_SS.lib`` of release 1.0
    * - TT
      - not run
      - 338.0 to 416.3 ps
      - ``eru_TT.lib``
    * - FF
-     - 319.3 to 373.8 ps
+     - 313.0 to 382.3 ps
      - 293.2 to 367.1 ps
-     - own check ``flat-timing`` of release 1.4, and ``eru_FF.lib`` of release 1.0
+     - own check ``flat-timing`` of release 1.5, and ``eru_FF.lib`` of release 1.0
 
-The skew over all registers of a unit, measured flat, is 67.6 ps at SS and
-54.5 ps at FF against a limit of 100 ps (release 1.4). The partitions' own
-trees reach their sinks 158.8 to 201.6 ps after the pin at SS (release 1.4),
+The skew over all registers of a unit, measured flat, is 80.5 ps at SS and
+69.3 ps at FF against a limit of 100 ps (release 1.5). The partitions' own
+trees reach their sinks 158.8 to 201.6 ps after the pin at SS (release 1.5),
 and in release 1.3 the trunk and H-tree brought the partition clock pins to
 292.9 to 299.0 ps at SS and the register files' clock pins lay 161.9 to
 177.5 ps behind the pin.
@@ -236,15 +235,15 @@ the package and the chip's own grid is not part of these figures.
    * - partition, ``VDD`` / ``VSS``
      - 0.6%
      - 0.19% / 0.27%
-     - partition sign-off, release 1.3
+     - partition sign-off, release 1.5
    * - unit, ``VDD_RE`` / ``VSS`` / ``VDD_AON``
      - 1.8%
-     - 0.66% / 0.77% / 1.39%
-     - unit sign-off, release 1.3
+     - 0.66% / 0.73% / 1.31%
+     - unit sign-off, release 1.5
 
-With the register files' port clocks gated, the unit of release 1.3 draws
-195.7 mW in the peak workload at SS at the register files' view energy, and
-279.2 mW with every register file held at 1.5 mW, the figure that the IR
+With the register files' port clocks gated, the unit of release 1.5 draws
+195.8 mW in the peak workload at SS at the register files' view energy, and
+279.3 mW with every register file held at 1.5 mW, the figure that the IR
 analysis of the table above used (a partition 23.1 mW and 33.6 mW). Up to
 release 1.2 the unit drew 504.9 mW. These figures rest on the register
 file's typical-only view and are estimates.
@@ -488,16 +487,10 @@ What was not checked
   models, insertion delay included.
 * The unit is not signed off. Its DRC markers lie on the register files'
   LEF pins (846 M4.S.2 and 570 M4.W.5 in the sampled windows of releases 1.0
-  to 1.2, and 834 and 598 in releases 1.3 and 1.4), because the kit has no
-  layout for that macro and sign-off judges its drawn pins inside the
-  hardened partitions. That row is a fault of the tool, and the own check
+  to 1.2, 834 and 598 in releases 1.3 and 1.4, and 818 and 570 in release
+  1.5), because the kit has no layout for that macro and sign-off judges its
+  drawn pins inside the hardened partitions. That row is a fault of the tool, and the own check
   ``macro-pin-drc-unit`` holds every marker to those pins.
-* In release 1.4 sign-off's gate-level runs of the unit's final netlist also
-  fail, on the testbench's ring master, which changes the ring inputs at the
-  edge that samples them, in Verilator's order of evaluation. The runs pass
-  on the synthesized netlist and the RTL, and sign-off proves the final
-  netlist equal to both, but the power and IR runs take their activity from
-  the failing workload, so release 1.4 has no unit power or IR figure.
 * Flat timing at TT was not run, and the hand-off check compares models with
   flat timing at SS and FF only, in the functional mode.
 * The three SPEF files of a level come from one extraction, so the corners

@@ -508,9 +508,10 @@ the pin is low (``cell_valid`` may stay high until then), and it ends two
 edges after the pin is sampled high. The ring discards a frame whose first
 byte is sampled at the edge that first samples the pin high or at the next
 edge, and accepts one whose first byte is sampled from the edge at which the
-reset ends. No port accepts a transfer while the logic behind it is in
-reset: descriptors are ignored, the ring answers busy or discards frames, and
-``cell_valid`` is low.
+reset ends. A run of ``ring_in_frame`` that is still high when the reset ends
+is discarded whole, whatever its length. No port accepts a transfer while
+the logic behind it is in reset: descriptors are ignored, the ring answers
+busy or discards frames, and ``cell_valid`` is low.
 
 Scan chains
 -----------

@@ -22,7 +22,8 @@ in `release 1.3 <release_1_3.rst>`_, the build of the views' hold margins
 by pin class in `hold margins by pin class <hold_by_class.rst>`_, and the
 clean builds of commits 50d2693 and 4f42dbb in `build of commit 50d2693
 <build_50d2693.rst>`_ and `build of commit 4f42dbb <build_4f42dbb.rst>`_
-(release 1.4).
+(release 1.4), and the unit's rebuild at commit a90bd45 in `build of commit
+a90bd45 <build_a90bd45.rst>`_ (release 1.5).
 
 .. list-table::
    :header-rows: 1
@@ -395,4 +396,13 @@ clean builds of commits 50d2693 and 4f42dbb in `build of commit 50d2693
      - +8.1 (sign-off)
      - 0
      - 0 (router), 0 (sign-off's routing check), 1,432 (DRC deck, all on the macros' pins)
+     - 161,296 (die)
+   * - `build of commit a90bd45 <build_a90bd45.rst>`_ (release 1.5)
+     - eru
+     - ``make -j2 signoff`` in release 1.4's build folder, the unit rebuilt from synthesis: ``SIGNOFF OPEN`` on the DRC tool row alone, gate-level runs, power and IR passing; own checks 24 of 26; the same make at commit f9a1a7d (four-state windows, scan bench build) ``SIGNOFF OPEN`` on that row and 26 of 26 own checks; ``--record`` OPEN on that row; ``--release`` FAIL on that row alone; partition ``--release`` PASS
+     - +18.3 (sign-off)
+     - 0
+     - +8.0 (sign-off)
+     - 0
+     - 0 (router), 0 (sign-off's routing check), 1,388 (DRC deck, all on the macros' pins)
      - 161,296 (die)

@@ -126,7 +126,9 @@ stage. At commit 0ca48c3 (the tool rows of the unit's gate-level runs) it
 passed in 999.5 s, beside the unit's ``--release`` run on 8 threads; the
 partition's flow to placement took 744.7 s and the unit's function run
 700.3 s of it. At commit 7b92f2e (release 1.4's records) it passed in 712.9 s with
-nothing beside it.
+nothing beside it, and at commit a90bd45 (the unit's stages on 12 threads) in
+758.6 s, run at a lower priority (nice 10) beside the unit's flow on 12
+threads.
 The unit's function run stayed the longest part. A run at commit 9fdbec5 failed in the partition's
 early sign-off: its sdc item held the new 20 ps hold budget of the
 register-launched inputs to the catch-all port entry's minimum of 0, which
