@@ -128,7 +128,10 @@ partition's flow to placement took 744.7 s and the unit's function run
 700.3 s of it. At commit 7b92f2e (release 1.4's records) it passed in 712.9 s with
 nothing beside it, and at commit a90bd45 (the unit's stages on 12 threads) in
 758.6 s, run at a lower priority (nice 10) beside the unit's flow on 12
-threads.
+threads. At commit 26022c3 it passed in 1,111.7 s, at nice 10 beside the
+unit's ``--release`` run on 8 threads, and at commit 26368b4 (release 1.5's
+records) in 847.3 s with nothing beside it; the partition's flow to
+placement took 696.2 s and the unit's function run 726.0 s of it.
 The unit's function run stayed the longest part. A run at commit 9fdbec5 failed in the partition's
 early sign-off: its sdc item held the new 20 ps hold budget of the
 register-launched inputs to the catch-all port entry's minimum of 0, which
